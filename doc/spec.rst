@@ -1,0 +1,435 @@
+SASSARI-NPML specification
+==========================
+
+SASSARI-NPML is the noise-predictive maximum-likelihood (NPML) detector of one
+112G PAM4 receive lane. It takes 48 equalized samples in every cycle of the
+core clock and delivers 48 Gray-coded decisions in every cycle, with no
+back-pressure. The sample stream is cut into overlapping blocks, and each block
+is detected by one four-state trellis engine at one step per cycle. Eight
+identical tiles of engines sit in one row. The top level around them registers
+the input, feeds the stream, traces the decisions back, adapts the predictor
+and hosts the control port.
+
+This document is the reference for the RTL, the reference model and the
+testbench. The ports and registers, as seen from outside, are specified in the
+interface document. The floorplan and clocking are given in the floorplan
+document.
+
+Levels and names
+----------------
+
+============================  =================================================
+Item                          Name
+============================  =================================================
+Top level                     module ``npml_lane``
+Hardened partition            module ``npml_tile``, instances ``u_tile0`` (west)
+                              to ``u_tile7`` (east), all R0
+Sizing parameter              ``ENGINES`` in package ``npml_pkg``
+Core clock                    ``clk``, 0.903 ns in mode ``func``
+Control clock                 ``pclk``, 10 ns, asynchronous to ``clk``
+Resets                        ``rst_n`` (core), ``presetn`` (control), active low
+Modes                         ``func``, and ``shift`` (``scan_en`` high, both
+                              clocks at 10 ns)
+SRAM                          ``fakeregfile_128x64`` behind ``sram_1r1w_128x64``
+============================  =================================================
+
+The tile is instantiated without parameter overrides. Its position is given by
+the input ``tile_id``, which the top ties to the instance number.
+
+Sizing
+------
+
+``ENGINES`` is the number of engines in a tile, and the supported values are 8,
+9 and 12. Any other value stops elaboration. With N = 8 x ``ENGINES`` engines
+in the lane, a block carries L = 2304 / (N - 48) payload symbols, so that the
+engines are exactly fully loaded.
+
+=========  ===  ============  =======  ==========  ============  ===========
+ENGINES    N    Payload L     W        Block B     Rows (window) Rows (surv.)
+=========  ===  ============  =======  ==========  ============  ===========
+12         96   48            1        96          12            9
+9          72   96            2        144         18            15
+8          64   144           3        192         24            21
+=========  ===  ============  =======  ==========  ============  ===========
+
+W = L / 48 is the payload in words, B = L + 48 is the block length in symbols,
+and the rotation period is P = 8 x ``ENGINES`` x W slots, which equals B.
+Ten engines would need one and a half words of payload, and eleven give no
+whole payload. Seven need 336 samples of window for each engine, which exceeds
+the 2,048 samples that a tile's two window macros hold.
+
+Data formats
+------------
+
+=====================  =====================================================
+Quantity               Format
+=====================  =====================================================
+Sample ``y``           8-bit two's complement, one LSB per code
+Symbol level           index i in 0..3 stands for level 2i - 3, so
+                       {-3, -1, +1, +3}; the ideal cursor is 16 LSB a level
+Decision               Gray code of the index: 0 -> ``00``, 1 -> ``01``,
+                       2 -> ``11``, 3 -> ``10``
+alpha, ``p1``, ``p2``  10-bit two's complement, 9 fraction bits
+                       (-1 to +511/512)
+``Q1``, ``Q2``, ``Q3`` 11-bit two's complement, 9 fraction bits
+``c1``, ``c2``, ``c3`` 9-bit two's complement, in quarter-LSB units
+Whitened sample ``z``  12-bit two's complement, quarter-LSB units
+Branch metric          8-bit unsigned, 0 to 240
+Path metric            10-bit unsigned, modulo 1024
+=====================  =====================================================
+
+Rounding is always half up: ``rnd(a / 2^k)`` is ``(a + 2^(k-1)) >>> k`` with
+an arithmetic shift. Saturation to n bits clamps to the n-bit two's complement
+range. Sums are formed exactly before each rounding, so their order is free.
+
+Word slots and erasures
+-----------------------
+
+A word is 48 samples, and every core cycle after reset is a word slot.
+``in_sample`` holds sample i at bits 8i+7 to 8i, sample 0 first in time. A slot
+whose ``in_valid`` is low carries an erased word. The feeder forces the samples
+of an erased word to zero, its steps have zero branch metrics, and its
+decisions leave with ``out_valid`` low and ``out_decision`` zero.
+
+The feeder numbers slots modulo P. The first slot after a core reset is slot 0
+(see Resets). Slot numbers travel with the stream on ``sin_slot``, so every
+tile and every traceback takes its schedule from the stream it sees.
+
+Blocks
+------
+
+Block j of a rotation (j = 0 .. 8 x ``ENGINES`` - 1) starts its payload at
+slot jW and runs on tile j mod 8, engine j div 8. Its B samples are, in order:
+
+1. 24 warm-up samples: samples 24 to 47 of slot jW - 1 (modulo P);
+2. L payload samples: all of slots jW to jW + W - 1;
+3. 24 merge samples: samples 0 to 23 of slot jW + W.
+
+Block sample n is trellis step n. The window rows of a block are its samples
+in groups of eight: rows 0 to 2 are the warm-up, rows 3 to 6W + 2 the payload,
+and rows 6W + 3 to 6W + 5 the merge. The survivor rows are the steps from 24 on
+in groups of eight: row r holds steps 24 + 8r to 24 + 8r + 7, for
+r = 0 .. 6W + 2.
+
+A block sees one tap set, the one carried by the stream with its first payload
+word (slot jW). A word's valid bit is taken from the stream with the word, and
+the block keeps the valid bits of its W + 2 words.
+
+After a core reset the engines are idle, and an engine starts only a block
+whose first payload slot comes at or after slot 0. Block 0's warm-up slot was
+never presented, so it counts as erased.
+
+Engine
+------
+
+The engine runs the four-state trellis of the 1+alpha D target with a two-tap
+noise predictor folded into the branch metrics. State s is the previous symbol
+x(n-1). The transition from state s to symbol a at step n needs the two older
+symbols u = x(n-2) and v = x(n-3) of the survivor that ends in s.
+
+Whitening
+~~~~~~~~~
+
+::
+
+   z(n) = rnd( (512 y(n) - p1 y(n-1) - p2 y(n-2)) / 128 )
+
+Samples of erased words enter as zero. At steps 0 and 1 of a block, the samples
+before the block enter as zero.
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+With lambda(i) = 2i - 3::
+
+   E(a, s, u, v) = z(n) - 64 lambda(a) - c1 lambda(s) - c2 lambda(u) - c3 lambda(v)
+   d             = clamp( rnd(E / 8), -31, +31 )
+   BM            = floor( d^2 / 4 )
+
+At a step whose sample belongs to an erased word, every branch metric is zero.
+E fits 13 bits (|z| <= 1536, |c| <= 128). d is in units of 2 LSB, and BM lies
+in 0 to 240.
+
+The bound matters to the add-compare-select. All four states can be reached
+from any state in one step, so after any step the path metrics of the four
+states lie within one branch-metric bound of each other (each is at most the
+best metric plus one branch). The four sums that compete at one state can
+therefore differ by at most 2 x 240 = 480, which is below 512, and a 10-bit
+modulo compare orders them exactly.
+
+Survivor symbols
+~~~~~~~~~~~~~~~~
+
+``pred(n, a)`` is the predecessor state chosen for state a at step n. The
+survivor into state s at step n + 1 has u = pred(n, s) and
+v = pred(n - 1, u). At the start of a block, ``pred(-1, *)`` and
+``pred(-2, *)`` are taken as index 1 (level -1), and every path metric is 0.
+
+Because v depends only on the decision of the step before, the engine forms 64
+candidates BM(a, s, u) one cycle ahead with v = pred(n - 1, u), and the
+add-compare-select picks among them by u = pred(n, s). After the older
+decision's select the candidate path holds one four-way select of a constant,
+one subtraction, a clamp and a 32-entry square table, and no multiplier.
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+For each new state a the four sums are S(s) = PM(s) + BM(s -> a) modulo 1024.
+``x < y`` means that the 10-bit difference x - y, read as two's complement, is
+negative. The winner is found by this exact tournament::
+
+   w01 = (S(1) < S(0)) ? 1 : 0
+   w23 = (S(3) < S(2)) ? 3 : 2
+   w   = (S(w23) < S(w01)) ? w23 : w01
+
+The new path metric of a is S(w), and pred(n, a) = w. After step B - 1 the end
+state is chosen from the four path metrics by the same tournament.
+
+Survivor row format
+~~~~~~~~~~~~~~~~~~~
+
+Bits 8q + 2a + 1 to 8q + 2a of survivor row r hold pred(24 + 8r + q, a), for
+q = 0 .. 7 and a = 0 .. 3.
+
+Decisions
+~~~~~~~~~
+
+Tracing back from the end state e: x(B - 1) = e and x(n - 1) = pred(n, x(n)).
+Payload symbol k of the block (k = 0 .. L - 1) is x(24 + k). It is symbol
+k mod 48 of slot jW + k div 48.
+
+Memories
+--------
+
+Each tile uses four ``sram_1r1w_128x64`` at the top level beside it. Two hold
+sample windows and belong to the tile on both ports. Two hold survivor rows:
+the tile owns their write ports and the top's traceback for that position owns
+their read ports. A read returns the row in the cycle after the read address is
+taken. Every write is a whole row.
+
+Window map
+~~~~~~~~~~
+
+Window row i of the block on engine e is held in macro
+``(i + e x [W even]) mod 2`` at address ``e x (3W + 3) + i div 2``. Row i holds
+block samples 8i to 8i + 7, sample 8i + k at bits 8k + 7 to 8k. Each engine has
+its own region, so no ring is needed: a block's rows are read by step
+B - 8, and the next block's rows of that engine are written only from its own
+warm-up slot on, which is later (see Schedule).
+
+=========  ==========================  ===================
+ENGINES    Addresses used per macro    Rows used of 256
+=========  ==========================  ===================
+12         72                          144
+9          81                          162
+8          96                          192
+=========  ==========================  ===================
+
+Survivor map
+~~~~~~~~~~~~
+
+Survivor row r of the block on engine e is held in macro
+``(r + e x [W even]) mod 2`` at address ``e x (3W + 2) + r div 2``. A block
+holds 6W + 3 rows, one region for each engine, and the traceback reads every
+row of a block before the next block of that engine writes its row 0.
+
+Macro ports
+~~~~~~~~~~~
+
+The term ``[W even]`` swaps the macros of odd engines at 9 engines. The pairs
+of engines 2m and 2m + 1 share a stagger (see Schedule) and so address the
+window and survivor macros in the same cycles. Their row numbers in a shared
+cycle differ by W, and the swap keeps the two on opposite macros when W is
+even. No macro port is asked for two rows in one cycle, at any supported
+value, and a row is never read in the cycle in which it is written.
+
+Schedule
+--------
+
+Times below are in cycles of a tile's local time, which is the slot number seen
+on ``sin_slot`` (unwrapped). The stream reaches tile k one cycle after tile
+k - 1.
+
+================================  ==============================================
+Event of block j on engine e      Local cycle
+================================  ==============================================
+Warm-up word on ``sin_``          jW - 1
+First payload word on ``sin_``    jW
+Nominal start N                   jW + 3
+Engine start A (stagger)          N + e div 2
+Window row i read address held    A + 8i (read data in the next cycle)
+Window row i at the engine        A + 8i + 2
+Survivor row r written            by the end of A + 8r + 44
+Block-done notice on ``tb_``      after the last survivor row is written,
+                                  by N + B + 16
+Traceback read addresses held     from N + B + 20, rows 6W + 2 down to 0,
+                                  two rows a cycle
+================================  ==============================================
+
+The tile starts block j from its first payload word, so block 0 after a reset
+starts although its warm-up word was never seen, and that word counts as
+erased. The stagger e div 2 puts each pair of engines on its own cycle modulo 8, and
+the two engines of a pair on opposite macros. The traceback starts each block
+at a fixed offset from its nominal start, so its reads of successive blocks of
+a tile are exactly 8W cycles apart, and each block takes ceil((6W + 3) / 2)
+cycles (5, 8 or 11) of them.
+
+Traceback and decision bus
+--------------------------
+
+There is one traceback for each tile position. It reads both survivor macros of
+its tile each cycle, builds each row's eight-step state map (for each of the
+four states at the row's end, the state at its start and the eight symbols
+between), and resolves the maps from the block's end state. It then places the
+block's W payload words on the decision bus, each in the slot that leads to
+its fixed output cycle.
+
+The decision bus is 96 bits plus a valid bit, registered at every tile
+position and carried east to ``out_decision``. A word's decisions travel east
+as fast as its samples did, so the latency does not depend on where its block
+ran.
+
+Latency
+-------
+
+The word sampled at ``in_sample`` at clock edge t has its decisions and its
+valid bit driven on ``out_decision`` and ``out_valid`` from edge t + LAT.
+
+=========  ===============
+ENGINES    LAT (cycles)
+=========  ===============
+12         152
+9          200
+8          248
+=========  ===============
+
+LAT = B + 56. At 12 engines it lies within the budget of 196 cycles. It is made
+of 2 cycles of input stage and feeder, 8 stream and decision-bus hops, the 4
+cycles from the warm-up word to the nominal start, up to 5 cycles of stagger,
+the B trellis steps with the engine's read and candidate pipeline, the
+traceback and its reordering, and 1 cycle at the output.
+
+Adaptation
+----------
+
+The predictor taps p1 and p2 adapt by decision-directed LMS on one symbol group
+in every eighth slot. For each slot s with s mod 8 = 0 whose word was valid,
+and while FREEZE is clear, the adaptation takes samples y(45), y(46), y(47)
+and decisions x(44) to x(47) of that word (levels in {-3, -1, +1, +3})::
+
+   e(m)  = 4 y(m) - 64 x(m) - rnd( alpha x(m-1) / 8 )          m = 45, 46, 47
+   w     = e(47) - rnd( (p1 e(46) + p2 e(45)) / 512 )
+   p1'   = sat10( p1 + rnd( w e(46) / 2^(20 - STEP) ) )
+   p2'   = sat10( p2 + rnd( w e(45) / 2^(20 - STEP) ) )
+
+Updates are applied in slot order, each to the taps left by the one before.
+From the taps and alpha the tap set is formed::
+
+   Q1 = alpha - p1
+   Q2 = -rnd( alpha p1 / 512 ) - p2
+   Q3 = -rnd( alpha p2 / 512 )
+   ci = rnd( Qi / 8 )                                          i = 1, 2, 3
+
+The tap set on the stream is ``{c3, c2, c1, p2, p1}`` (47 bits, ``p1`` at bits
+9 to 0). An update made from slot s is part of the tap set that the feeder
+attaches to slot s + LAT + 24 and every later slot. New taps therefore apply at
+a block boundary, since each block takes its tap set with its first payload
+word.
+
+After a core reset, p1 and p2 are zero. The adaptation sends its first tap set
+once the configuration has crossed from the control block, and the feeder
+erases every word until that tap set has reached it.
+
+Control
+-------
+
+The control block is an APB3 slave on ``pclk``. It holds alpha, STEP and FREEZE
+in ``pclk`` registers and sends them to the core as held data with a
+synchronized request. Tap read-back crosses the other way as a snapshot of p1
+and p2 with a synchronized handshake. The register map and access rules are in
+the interface document.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+====================  ================  =====================================
+Crossing              Scheme            Rule
+====================  ================  =====================================
+Configuration         held data,        the ``pclk`` side holds the data
+(pclk to clk)         request toggle    stable while its request differs from
+                      and acknowledge   the acknowledge; the core loads it
+                      toggle            while the synchronized request differs
+                                        from its acknowledge, then copies the
+                                        request into the acknowledge
+Tap snapshot          held data,        the core captures p1 and p2 into the
+(clk to pclk)         request toggle    snapshot register while the
+                      and acknowledge   synchronized request differs from its
+                      toggle            acknowledge; the ``pclk`` side reads
+                                        the snapshot once the synchronized
+                                        acknowledge equals its request
+Core reset to         reset             ``rst_n`` itself is synchronized on
+control                                 ``pclk`` (assertion asynchronous,
+                                        release synchronous, two more plain
+                                        stages), so the control block sees a
+                                        core reset even when ``clk`` stops
+====================  ================  =====================================
+
+Each toggle is compared as a level, not as an edge, so a side that leaves reset
+with its toggle cleared resumes correctly whatever the other side holds.
+
+Resets
+------
+
+Both resets are asynchronous at the pins. Each passes through a reset
+synchronizer: assertion is asynchronous in its first two stages, and two more
+plain flip-flops make the result synchronous in both edges. Every other
+register uses a synchronous reset. A synchronizer's output feeds no register
+that could see the assertion in one cycle and miss it in the next.
+
+=========  =========================  =========================================
+Reset      Minimum length             What it does
+=========  =========================  =========================================
+rst_n      64 cycles of ``clk`` and   clears the input stage, feeder, tiles,
+           40 ns                      tracebacks, decision bus, tap return and
+                                      adaptation; ends every core-backed APB
+                                      access with ``pslverr``
+presetn    4 cycles of ``pclk``       clears the control block, whose
+                                      registers return to their reset values
+                                      and are sent to the core again
+=========  =========================  =========================================
+
+The core reset travels east on the stream, so each tile and each traceback
+leaves reset in step with the first word that reaches it.
+
+After ``rst_n`` ends:
+
+- The word sampled at the sixth rising edge of ``clk`` after the edge at which
+  ``rst_n`` is first seen high is slot 0.
+- ``out_valid`` is low and ``out_decision`` is zero until the decisions of
+  slot 0 leave.
+- Words are erased until the configuration has crossed and the first tap set
+  has reached the feeder. This takes at most 64 cycles of ``clk`` and 6 cycles
+  of ``pclk`` from slot 0. A word presented later is accepted.
+- A core-backed APB access that starts in the first ``pclk`` cycle after the
+  control block sees the core reset end completes normally.
+
+After ``presetn`` ends, the APB port waits (``pready`` low) until the control
+block has left reset, so an access that starts in the first cycle completes
+normally. The core keeps running throughout. The control block sends its reset
+configuration (alpha 0, STEP 0, FREEZE 0), and the core takes it within 6
+cycles of ``pclk`` and 4 cycles of ``clk``.
+
+When both resets are asserted together, each does what it does alone.
+
+Scan and clock gating
+---------------------
+
+Full scan covers every register except the synchronizers. Chains stay within
+one clock domain. Core chains 0 to 7 enter at the west end, run through the
+top's west registers and ``u_tile0`` to ``u_tile7``, then through the top's
+remaining core registers, and leave at the east end. Chain 8 holds the
+``pclk`` registers. ASAP7's scan flip-flop has only an inverted output, so the
+chains invert at each flip-flop.
+
+Each macro port's clock is gated by its enable through the clock-gate
+wrapper, whose test enable is ``scan_en``.
