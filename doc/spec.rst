@@ -260,8 +260,8 @@ Engine start A (stagger)          N + e div 2
 Window row i read address held    A + 8i (read data in the next cycle)
 Window row i at the engine        A + 8i + 2
 Survivor row r written            by the end of A + 8r + 44
-Block-done notice on ``tb_``      after the last survivor row is written,
-                                  by N + B + 16
+Block-done notice on ``tb_``      in the cycle in which the last survivor
+                                  row's write is presented, by N + B + 16
 Traceback read addresses held     from N + B + 20, rows 6W + 2 down to 0,
                                   two rows a cycle
 ================================  ==============================================
@@ -335,6 +335,11 @@ The tap set on the stream is ``{c3, c2, c1, p2, p1}`` (47 bits, ``p1`` at bits
 attaches to slot s + LAT + 24 and every later slot. New taps therefore apply at
 a block boundary, since each block takes its tap set with its first payload
 word.
+
+The adaptation takes the decisions of slot s from the output register, and
+its tap set carries the update exactly 12 cycles after those decisions leave.
+The tap return and the feeder take the remaining 12 cycles. A change of alpha
+in the core reaches the tap set 3 cycles later.
 
 After a core reset, p1 and p2 are zero. The adaptation sends its first tap set
 once the configuration has crossed from the control block, and the feeder

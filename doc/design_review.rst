@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. A second reading of the plan added the
+cases S1 to S4. Each row gives the failing case, its severity, the fix now in
+the specification and the test or run that covers it. Bench runs are named by
+their plusargs in the testbench ``tb/npml_lane_tb.sv``.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At 12 engines a tile finishes a block every 8 cycles with 9 survivor
+       rows. A traceback of one row a cycle needs 9 cycles and falls one cycle
+       behind with every block.
+     - high
+     - The traceback reads both survivor macros each cycle, two rows a cycle,
+       so a block takes 5 of its 8 cycles (8 of 16 at 9 engines, 11 of 24 at
+       8).
+     - ``+test=workload`` (at least 2,000 blocks, prints
+       ``FIGURE decisions_per_cycle``) and the traceback's assertion that
+       every block is ready before its bus slot.
+   * - R2
+     - Engines started exactly 8 cycles apart cross row boundaries together
+       and ask one window macro for six rows in a cycle.
+     - medium
+     - Engine e starts e div 2 cycles late, which gives each pair a cycle of
+       its own modulo 8 and puts its two engines on opposite macros.
+     - The tile's assertions of at most one read and one write per macro port
+       and cycle and of no read before write, active in every run.
+   * - R3
+     - A tap latch loaded with the next block's first payload word changes the
+       taps of the last steps of the block still running.
+     - medium
+     - The tap set is taken once per block and travels with the block through
+       the engine pipeline.
+     - ``+test=taps`` with STEP at 15, compared exactly with the model.
+   * - R4
+     - At 10 engines one output word comes from two blocks on two tiles.
+     - medium
+     - Only 8, 9 and 12 are supported.
+     - The tile's elaboration assertion on ``ENGINES`` and the testbench's
+       check of it.
+   * - R5
+     - A block that waited for its merge word broke the latency after a long
+       gap, and the last word of a stream never left.
+     - high
+     - Every cycle is a slot, and an invalid slot is an erased word that
+       leaves at the fixed latency with ``out_valid`` low.
+     - ``+test=gaps`` (gaps of 1, 7 and 300 cycles and a stopped stream,
+       exact latency).
+   * - R6
+     - A free-running 12-bit word count wraps at 4,096, which no rotation
+       period divides, and gives a block to a busy engine.
+     - high
+     - The feeder numbers slots modulo the rotation period.
+     - ``+test=workload`` past 4,096 slots, and the tile's assertion that no
+       engine is given a block while it runs one.
+   * - R7
+     - After reset block 0's warm-up rows were never written, so unknown
+       samples reach word 0, and a block -1 would emit a phantom word.
+     - medium
+     - Samples of erased words are zero, block 0's warm-up counts as erased,
+       and no block whose payload precedes slot 0 runs.
+     - The four-state simulator run from reset with no unknown on a control
+       output, gate-level runs from random and all-ones starts, and
+       ``+test=reset_core``.
+   * - R8
+     - With a branch-metric bound of 511 the four sums at one state can differ
+       by 1,000, and a 10-bit modulo compare picks the larger.
+     - medium
+     - The branch metric is a square table of a difference clamped to 31,
+       bounded by 240, so sums differ by at most 480.
+     - ``+test=saturate`` with full-scale samples, and the engine's assertion
+       on every compared difference.
+   * - R9
+     - After ``rst_n`` alone the feeder sent words before the first tap set
+       came back, and the control side accepted transfers while the core was
+       in reset.
+     - medium
+     - The feeder erases words until the first tap set arrives. Core-backed
+       accesses end with ``pslverr`` during a core reset, and the held
+       configuration is sent again after it.
+     - ``+test=reset_core``, ``+test=reset_ctrl``, ``+test=reset_both`` and
+       ``+test=reset_crossing``.
+   * - R10
+     - An engine needs at least 5,000 cells, so 12 engines give about 67,000
+       cells a tile, and a squarer after the older decision's select leaves
+       no room for wire.
+     - high
+     - The engine count comes from the first synthesis. After the older
+       decision's select there is only a constant select, a subtraction, a
+       clamp and a 32-entry table.
+     - The first synthesis report per unit at 12 engines, and the placed
+       tile's worst paths at the slow corner (runs/).
+   * - R11
+     - With the whole-domain skew on every tile boundary, stream and macro
+       inputs need hold padding of 7 to 9% of cell area.
+     - high
+     - A local skew budget of 30 ps between neighbour tiles and between a
+       tile and its macros, one spine tap per tile position, and tile port
+       budgets derived from it.
+     - Flat timing at FF after the first full pass, and the hold-buffer area
+       script.
+   * - R12
+     - A 700 um trunk on M5 with the default wire estimate takes up to 500 ps,
+       and the plan counted 32 macro clock pins where there are 64.
+     - medium
+     - The clock spine runs on M7, and insertion is split as 320 ps top,
+       280 ps tile and 50 ps margin.
+     - The skew and insertion script on the first clock tree, in flat timing.
+   * - R13
+     - Sign-off takes up to 6 mW a macro from the Liberty against the 2 mW
+       that the grid plan assumed.
+     - medium
+     - Each macro port's clock is gated by its enable, and the band's straps
+       are sized for 6 mW a macro.
+     - Sign-off power and drop at the top, and the macro-power script.
+   * - R14
+     - M5 straps cross the macros' M4 rails but run parallel to M7, so the
+       macros never reach M7 to M9.
+     - medium
+     - The band's grid adds M6 straps, bumps lie along the band at most 50 um
+       apart, and the drop is shared as 0.5% tile and 2.5% top.
+     - Sign-off grid and drop at both levels.
+   * - R15
+     - With ``scan_en`` constant in the flow, shift paths are never repaired
+       for hold.
+     - medium
+     - The flow's constraints leave ``scan_en`` free, and the sign-off modes
+       hold it by case analysis.
+     - Sign-off slack in mode ``shift`` at FF, and the scan shift simulation.
+   * - S1
+     - The CDR stops ``clk`` while it holds ``rst_n``. No edge carries the
+       reset east, so a tap read waits for a stopped domain and the APB hangs.
+     - high
+     - The control block synchronizes ``rst_n`` on ``pclk`` itself, shows it
+       in STATUS.0 and ends core-backed accesses with ``pslverr`` while it is
+       asserted.
+     - ``+test=clock_stop``: a TAPS read with ``clk`` stopped and ``rst_n``
+       low ends with ``pslverr``.
+   * - S2
+     - A reset synchronizer's asynchronous assertion reaches synchronous-reset
+       registers, so part of a held configuration clears one cycle before the
+       rest while the core samples it.
+     - medium
+     - Each reset synchronizer ends in two plain flip-flops, so its output is
+       synchronous in both edges. The minimum reset lengths include them.
+     - ``+test=reset_crossing`` (``presetn`` in each cycle of a transfer) and
+       the sign-off crossings check.
+   * - S3
+     - Notices of engine 11 and of the next engine 0 come 3 cycles apart, and
+       a traceback of 5 cycles a block loses one of them once a rotation.
+     - high
+     - Each traceback starts at a fixed offset from the block's nominal
+       start, so starts are exactly 8W cycles apart.
+     - ``+test=workload`` and the traceback's assertion that every block is
+       ready before its bus slot.
+   * - S4
+     - At 9 engines a pair's engines start 16 cycles apart, two rows, so both
+       need the same window macro in every shared cycle.
+     - medium
+     - At 9 engines the macros of odd engines are swapped in the window and
+       survivor maps.
+     - The tile's port assertions in the bench built at 8, 9 and 12 engines
+       (``make test-sizes``).
