@@ -1,0 +1,1 @@
+set_effort normal
