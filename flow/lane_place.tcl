@@ -1,0 +1,2 @@
+set design npml_lane
+source flow/place.tcl

@@ -1,0 +1,65 @@
+# floorplan
+set site asap7sc7p5t
+set row_height 0.270
+set tile_width 112.752
+set tile_height 170.64
+set tile_utilization 0.68
+set channel 9.504
+set west_end 25.92
+set east_end 54.0
+set band_depth 40.32
+set band_gap 0.0
+set edge_margin 2.16
+set core_margin 0.432
+set macro_halo 1.08
+set alley 12.0
+
+# routing
+set tile_signal_layers M2-M6
+set lane_signal_layers M2-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# placement
+set tap_distance 25
+set tile_density 0.72
+set lane_density 0.60
+set scan_flop_pattern {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$}
+set scan_excluded {*sync_stage* *reset_stage* *reset_hold*}
+
+# north band, as shares of the tile width from its west edge
+set window_alley_at 0.20
+set survivor_alley_at 0.55
+set traceback_pins_at 0.80
+set clock_pins_at 0.92
+
+# power grid
+set rail_width 0.018
+set tile_m5_width 0.12
+set tile_m5_spacing 0.072
+set tile_m5_pitch 5.4
+set tile_m5_offset 1.08
+set tile_m6_width 0.288
+set tile_m6_spacing 0.096
+set tile_m6_pitch 8.64
+set tile_m6_offset 2.16
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DHL* DLL*}
+set tile_row_y 0.0
+set grid_step 2.16
+set lane_m5_width 0.12
+set lane_m5_spacing 0.072
+set lane_m5_pitch 5.4
+set lane_m6_width 0.288
+set lane_m6_spacing 0.096
+set lane_m6_pitch 8.64
+set lane_m7_width 0.544
+set lane_m7_spacing 0.256
+set lane_m7_pitch 21.6
+set lane_m8_width 1.6
+set lane_m8_spacing 1.0
+set lane_m8_pitch 43.2
+set lane_m9_width 1.6
+set lane_m9_spacing 1.0
+set lane_m9_pitch 50.0
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114

@@ -1,0 +1,2 @@
+set design npml_tile
+source flow/place.tcl
