@@ -55,11 +55,24 @@
   "bench": {
     "top": "npml_lane_tb",
     "files": [
+      "tb/npml_model_pkg.sv",
+      "tb/npml_stimulus_pkg.sv",
       "tb/npml_lane_tb.sv"
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=startup",
+      "+test=gaps",
+      "+test=taps",
+      "+test=saturate",
+      "+test=race",
+      "+test=registers",
+      "+test=clock_stop",
+      "+test=reset_core",
+      "+test=reset_ctrl",
+      "+test=reset_both",
+      "+test=reset_crossing"
     ]
   },
   "spec": "doc/spec.rst",

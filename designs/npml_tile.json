@@ -43,12 +43,25 @@
       "rtl/npml_control_core.sv",
       "rtl/npml_control.sv",
       "rtl/npml_lane.sv",
+      "tb/npml_model_pkg.sv",
+      "tb/npml_stimulus_pkg.sv",
       "tb/npml_lane_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=startup",
+      "+test=gaps",
+      "+test=taps",
+      "+test=saturate",
+      "+test=race",
+      "+test=registers",
+      "+test=clock_stop",
+      "+test=reset_core",
+      "+test=reset_ctrl",
+      "+test=reset_both",
+      "+test=reset_crossing"
     ]
   },
   "spec": "doc/spec.rst",
