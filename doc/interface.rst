@@ -52,7 +52,7 @@ pattern of valid and erased words is taken.
 The decisions depend on the samples, the valid bits and the tap sets. A block
 takes the tap set current at the feeder when its first payload word passes
 there. An LMS update made from slot s reaches the tap set of slot
-s + LAT + 24. A configuration write reaches the tap set a number of cycles
+s + LAT + 20. A configuration write reaches the tap set a number of cycles
 after it completes that depends on the clock crossing. Software that needs
 exact results changes alpha, STEP or FREEZE only while the stream is erased for
 at least LAT + 64 cycles around the write.
@@ -100,8 +100,9 @@ Core reset asserted while such an access       the access ends with ``pslverr``;
 waits for the core                             a written value stays held and is
                                                sent when the core reset ends
 Any access while the control block is in       ``pready`` stays low until the
-reset (``presetn`` and the two cycles of its   control block has left reset,
-synchronizer release)                          then the access completes as above
+reset (from the second ``pclk`` edge after     control block has left reset,
+``presetn`` falls to the end of its            then the access completes as above
+synchronizer release)
 =============================================  =================================
 
 STATUS.0 is set while the control block sees the core reset, through its own

@@ -259,7 +259,7 @@ Nominal start N                   jW + 3
 Engine start A (stagger)          N + e div 2
 Window row i read address held    A + 8i (read data in the next cycle)
 Window row i at the engine        A + 8i + 2
-Survivor row r written            by the end of A + 8r + 44
+Survivor row r written            by the end of A + 8r + 43
 Block-done notice on ``tb_``      in the cycle in which the last survivor
                                   row's write is presented, by N + B + 16
 Traceback read addresses held     from N + B + 20, rows 6W + 2 down to 0,
@@ -332,13 +332,13 @@ From the taps and alpha the tap set is formed::
 
 The tap set on the stream is ``{c3, c2, c1, p2, p1}`` (47 bits, ``p1`` at bits
 9 to 0). An update made from slot s is part of the tap set that the feeder
-attaches to slot s + LAT + 24 and every later slot. New taps therefore apply at
+attaches to slot s + LAT + 20 and every later slot. New taps therefore apply at
 a block boundary, since each block takes its tap set with its first payload
 word.
 
 The adaptation takes the decisions of slot s from the output register, and
 its tap set carries the update exactly 12 cycles after those decisions leave.
-The tap return and the feeder take the remaining 12 cycles. A change of alpha
+The eight tap return stages take the remaining 8 cycles. A change of alpha
 in the core reaches the tap set 3 cycles later.
 
 After a core reset, p1 and p2 are zero. The adaptation sends its first tap set
@@ -413,12 +413,18 @@ After ``rst_n`` ends:
 - ``out_valid`` is low and ``out_decision`` is zero until the decisions of
   slot 0 leave.
 - Words are erased until the configuration has crossed and the first tap set
-  has reached the feeder. This takes at most 64 cycles of ``clk`` and 6 cycles
-  of ``pclk`` from slot 0. A word presented later is accepted.
+  has reached the feeder, and the first word accepted is the first payload
+  word of a block (a slot that is a multiple of W) after that, so that no
+  block takes its tap set from an erased word. This takes at most 64 cycles of
+  ``clk`` and 6 cycles of ``pclk`` from slot 0, plus W - 1 cycles. A word
+  presented later is accepted.
 - A core-backed APB access that starts in the first ``pclk`` cycle after the
   control block sees the core reset end completes normally.
 
-After ``presetn`` ends, the APB port waits (``pready`` low) until the control
+``presetn`` reaches the control block at the second rising edge of ``pclk``
+after it falls, through the two plain stages of its synchronizer. An access
+that completes before that edge completes normally, and the reset then
+returns its register to the reset value. After ``presetn`` ends, the APB port waits (``pready`` low) until the control
 block has left reset, so an access that starts in the first cycle completes
 normally. The core keeps running throughout. The control block sends its reset
 configuration (alpha 0, STEP 0, FREEZE 0), and the core takes it within 6
@@ -430,9 +436,10 @@ Scan and clock gating
 ---------------------
 
 Full scan covers every register except the synchronizers. Chains stay within
-one clock domain. Core chains 0 to 7 enter at the west end, run through the
-top's west registers and ``u_tile0`` to ``u_tile7``, then through the top's
-remaining core registers, and leave at the east end. Chain 8 holds the
+one clock domain. Core chains 0 to 7 enter at the west end and run east
+through the eight tiles. Each top-level core register joins its chain just
+before the nearest tile east of it, and the registers east of ``u_tile7`` end
+the chains at the east end, so no chain runs back west. Chain 8 holds the
 ``pclk`` registers. ASAP7's scan flip-flop has only an inverted output, so the
 chains invert at each flip-flop.
 

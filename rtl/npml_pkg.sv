@@ -1,7 +1,7 @@
 package npml_pkg;
 
   // sizing
-  localparam int ENGINES = 12;
+  localparam int ENGINES = 8;
 
   localparam int LANE_ENGINES = 8 * ENGINES;
   localparam int PAYLOAD = 2304 / (LANE_ENGINES - 48);
@@ -9,7 +9,7 @@ package npml_pkg;
   localparam int BLOCK = PAYLOAD + 48;
   localparam int PERIOD = 8 * ENGINES * WORDS;
   localparam int LATENCY = BLOCK + 56;
-  localparam int TAP_DELAY = LATENCY + 24;
+  localparam int TAP_DELAY = LATENCY + 20;
 
   // memory layout
   localparam int WINDOW_ROWS = 6 * WORDS + 6;
