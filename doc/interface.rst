@@ -108,7 +108,8 @@ synchronizer release)
 STATUS.0 is set while the control block sees the core reset, through its own
 synchronizer of ``rst_n`` on ``pclk``. It is therefore set even when ``clk``
 has stopped. STATUS.1 is set from a configuration write until the core has
-acknowledged it.
+acknowledged it, and while STATUS.0 is set, because the held configuration is
+sent again when the core reset ends.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -422,8 +422,9 @@ After ``rst_n`` ends:
   control block sees the core reset end completes normally.
 
 ``presetn`` reaches the control block at the second rising edge of ``pclk``
-after it falls, through the two plain stages of its synchronizer. An access
-that completes before that edge completes normally, and the reset then
+after it falls, through the two plain stages of its synchronizer, and its
+registers take the reset at the third. An access that completes at or before
+the second edge completes normally, and the reset then
 returns its register to the reset value. After ``presetn`` ends, the APB port waits (``pready`` low) until the control
 block has left reset, so an access that starts in the first cycle completes
 normally. The core keeps running throughout. The control block sends its reset

@@ -312,6 +312,15 @@ module npml_adaptation
   end
 
   // the taps are written exactly seven cycles after each update starts
-  assert property (@(posedge clk) disable iff (!rst_n) tap_write == $past(update_start, 7));
+  // The check waits until the reset has been high for 20 cycles. Before the
+  // reset wave arrives rst_n itself is unknown or random, and a disable
+  // condition that is unknown does not disable.
+  // verilator lint_off TICKCOUNT
+  always_ff @(posedge clk) begin
+    if (rst_n && $past(rst_n, 20)) begin
+      assert (tap_write == $past(update_start, 7));
+    end
+  end
+  // verilator lint_on TICKCOUNT
 
 endmodule

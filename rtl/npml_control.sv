@@ -141,8 +141,11 @@ module npml_control
     if (is_step) begin
       plain_low[3:0] = cfg_step;
     end
+    // The core loses its configuration in reset and takes the held one again
+    // afterwards. With clk stopped its stale acknowledge can equal the forced
+    // request, so the reset itself keeps bit 1 set.
     if (is_status) begin
-      plain_low[1:0] = {cfg_pending, core_in_reset};
+      plain_low[1:0] = {cfg_pending || core_in_reset, core_in_reset};
     end
   end
 

@@ -127,6 +127,7 @@ module npml_engine
 
   npml_engine_acs u_acs (
     .clk               (clk),
+    .rst_n             (rst_n),
     .candidate_high    (candidate_high),
     .candidate_in_range(candidate_in_range),
     .candidate_low     (candidate_low),

@@ -2,6 +2,7 @@ module npml_engine_acs
   import npml_pkg::*;
 (
   input  logic                      clk,
+  input  logic                      rst_n,
   input  logic [3:0][3:0][3:0][4:0] candidate_high,
   input  logic [3:0][3:0][3:0]      candidate_in_range,
   input  logic [3:0][3:0][2:0]      candidate_low,
@@ -78,15 +79,19 @@ module npml_engine_acs
     assign winner[a] = upper ? {1'b1, high_pick} : {1'b0, low_pick};
     assign metric_next[a] = sum[winner[a]];
 
-    // the modulo compare is exact only while the sums lie within 480 of
-    // each other
+    // The modulo compare is exact only while the sums lie within 480 of
+    // each other. rst_n serves only this check, which waits until the reset
+    // has been high for 20 cycles, so that a random start is never judged.
     for (genvar x = 1; x < 4; x++) begin : g_left
       for (genvar y = 0; y < x; y++) begin : g_right
+        // verilator lint_off TICKCOUNT
         always_ff @(posedge clk) begin
-          if (step_valid) begin
-            bounded: assert (difference_bounded(sum[x], sum[y]));
+          if (rst_n && $past(rst_n, 20) && step_valid) begin
+            assert (difference_bounded(sum[x], sum[y]))
+              else $error("sums from states %0d and %0d into state %0d differ by more than 480", x, y, a);
           end
         end
+        // verilator lint_on TICKCOUNT
       end
     end
   end

@@ -14,39 +14,15 @@ module npml_feeder
   output logic                                sin_rst_n
 );
 
-  // a tap set leaves the adaptation 12 cycles after the decision word of its
-  // latest update and then passes eight return stages. These stages and
-  // sin_tap make up the rest of the adaptation loop.
-  localparam int ADAPTATION_CYCLES = 12;
-  localparam int RETURN_STAGES = 8;
-  localparam int TAP_STAGES = TAP_DELAY - LATENCY - ADAPTATION_CYCLES - RETURN_STAGES;
+  logic [SLOT_BITS-1:0] slot_next;
+  logic                 block_start;
+  logic                 accept;
+  logic                 accepted;
 
-  logic                    tap_delay_valid [TAP_STAGES];
-  logic [TAP_SET_BITS-1:0] tap_delay_set [TAP_STAGES];
-  logic [SLOT_BITS-1:0]    slot_next;
-  logic                    block_start;
-  logic                    accept;
-  logic                    accepted;
-
-  // tap delay
-  always_ff @(posedge clk) begin
-    if (!word_rst_n) begin
-      for (int stage = 0; stage < TAP_STAGES; stage++) begin
-        tap_delay_valid[stage] <= 1'b0;
-      end
-    end else begin
-      tap_delay_valid[0] <= tap_valid;
-      for (int stage = 1; stage < TAP_STAGES; stage++) begin
-        tap_delay_valid[stage] <= tap_delay_valid[stage-1];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    tap_delay_set[0] <= tap_set;
-    for (int stage = 1; stage < TAP_STAGES; stage++) begin
-      tap_delay_set[stage] <= tap_delay_set[stage-1];
-    end
+  // the adaptation's 12 cycles and the eight return stages make up the
+  // whole tap loop, so the feeder adds no delay of its own
+  if (TAP_DELAY != LATENCY + 20) begin : g_tap_loop
+    $error("TAP_DELAY %0d differs from the tap loop of %0d cycles", TAP_DELAY, LATENCY + 20);
   end
 
   // slot numbering
@@ -61,7 +37,7 @@ module npml_feeder
   // acceptance waits for a block start after the first tap set, because a
   // block keeps the tap set of its first payload word
   assign block_start = (slot_next % SLOT_BITS'(WORDS)) == '0;
-  assign accept = accepted || (tap_delay_valid[TAP_STAGES-1] && block_start);
+  assign accept = accepted || (tap_valid && block_start);
 
   always_ff @(posedge clk) begin
     if (!word_rst_n) begin
@@ -76,7 +52,7 @@ module npml_feeder
     sin_rst_n <= word_rst_n;
     sin_slot <= slot_next;
     sin_valid <= word_valid && accept;
-    sin_tap <= tap_delay_set[TAP_STAGES-1];
+    sin_tap <= tap_set;
     if (word_valid && accept) begin
       sin_sample <= word_sample;
     end else begin

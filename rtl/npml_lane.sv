@@ -509,14 +509,21 @@ module npml_lane
     );
 
     // no survivor row is read in the cycle in which it is written
+    // Checks start once the stream reset has been high for 20 cycles, longer
+    // than the reset wave takes to reach the east end, so that a random start
+    // ahead of the wave is never judged.
+    // verilator lint_off TICKCOUNT
     always_ff @(posedge clk) begin
-      if (surv0_wen[k] && surv0_ren) begin
-        assert (surv0_waddr[k] != surv_raddr);
-      end
-      if (surv1_wen[k] && surv1_ren) begin
-        assert (surv1_waddr[k] != surv_raddr);
+      if (stream_rst_n[k] && $past(stream_rst_n[k], 20)) begin
+        if (surv0_wen[k] && surv0_ren) begin
+          assert (surv0_waddr[k] != surv_raddr);
+        end
+        if (surv1_wen[k] && surv1_ren) begin
+          assert (surv1_waddr[k] != surv_raddr);
+        end
       end
     end
+    // verilator lint_on TICKCOUNT
 
     npml_traceback #(
       .POSITION(k)

@@ -56,16 +56,21 @@ module npml_survivor_writer
       address[engine] = ADDR_BITS'(engine * SURVIVOR_BASE) + ADDR_BITS'(row[ROW_INDEX_BITS-1:1]);
     end
 
+    // Checks start once the local reset has been high for 20 cycles, longer
+    // than the reset wave takes to reach the east end, so that a random start
+    // ahead of the wave is never judged.
+    // verilator lint_off TICKCOUNT
     always_ff @(posedge clk) begin
-      if (rst_n && surv_valid[engine]) begin
+      if (rst_n && $past(rst_n, 20) && surv_valid[engine]) begin
         assert (surv_last[engine] == (row == ROW_INDEX_BITS'(SURVIVOR_ROWS - 1)))
           else $error("engine %0d ends its block at survivor row %0d", engine, row);
       end
-      if (rst_n && done_valid[engine]) begin
+      if (rst_n && $past(rst_n, 20) && done_valid[engine]) begin
         assert (surv_valid[engine] && surv_last[engine])
           else $error("engine %0d is done without its last row", engine);
       end
     end
+    // verilator lint_on TICKCOUNT
   end
 
   // write ports
@@ -120,8 +125,9 @@ module npml_survivor_writer
     end
   end
 
+  // verilator lint_off TICKCOUNT
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && $past(rst_n, 20)) begin
       for (int port = 0; port < 2; port++) begin
         assert ((port_request[port] & (port_request[port] - 1'b1)) == '0)
           else $error("two writes on survivor macro %0d", port);
@@ -130,5 +136,6 @@ module npml_survivor_writer
         else $error("two engines done in one cycle");
     end
   end
+  // verilator lint_on TICKCOUNT
 
 endmodule

@@ -215,8 +215,12 @@ module npml_tile
     end
   end
 
+  // Checks start once the local reset has been high for 20 cycles, longer
+  // than the reset wave takes to reach the east end, so that a random start
+  // ahead of the wave is never judged.
+  // verilator lint_off TICKCOUNT
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && $past(rst_n, 20)) begin
       if (swin0_ren) begin
         assert (window_written[0][swin0_raddr] && !(swin0_wen && swin0_waddr == swin0_raddr))
           else $error("window macro 0 row %0d read before its write", swin0_raddr);
@@ -227,5 +231,6 @@ module npml_tile
       end
     end
   end
+  // verilator lint_on TICKCOUNT
 
 endmodule

@@ -101,15 +101,18 @@ module npml_tile_schedule
   end
 
   // slots must count modulo the period, one a cycle
+  // Checks start once the local reset has been high for 20 cycles, longer
+  // than the reset wave takes to reach the east end, so that a random start
+  // ahead of the wave is never judged.
+  // verilator lint_off TICKCOUNT
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && $past(rst_n, 20)) begin
       assert (slot < SLOT_BITS'(PERIOD))
         else $error("slot %0d out of range", slot);
-    end
-    if (rst_n && age != '0) begin
       assert (ahead_next == ((ahead == SLOT_BITS'(PERIOD - 1)) ? '0 : ahead + 1'b1))
         else $error("slot %0d does not follow the previous one", slot);
     end
   end
+  // verilator lint_on TICKCOUNT
 
 endmodule

@@ -446,8 +446,12 @@ module npml_traceback
     return slot_distance(SLOT_BITS'(event_slot % PERIOD), (32'(slot_q) + 1) % PERIOD);
   endfunction
 
+  // Checks start once the local reset has been high for 20 cycles, longer
+  // than the reset wave takes to reach the east end, so that a random start
+  // ahead of the wave is never judged.
+  // verilator lint_off TICKCOUNT
   always_ff @(posedge clk) begin
-    if (rst_q && tb_valid) begin
+    if (rst_q && $past(rst_q, 20) && tb_valid) begin
       assert (tb_engine < ENGINE_BITS'(ENGINES));
       for (int engine = 0; engine < ENGINES; engine++) begin
         if (tb_engine == ENGINE_BITS'(engine)) begin
@@ -457,10 +461,11 @@ module npml_traceback
       assert (tb_slot == first_slot_of(tb_engine));
       assert (cycles_until(32'(tb_slot) + NOTICE_BY) < SLOT_BITS'(PERIOD / 2));
     end
-    if (rst_q && map_run && map_pair == '0) begin
+    if (rst_q && $past(rst_q, 20) && map_run && map_pair == '0) begin
       assert (cycles_until(32'(first_slot_of(map_engine)) + INSERT_AT) > 8'd1);
       assert (cycles_until(32'(first_slot_of(map_engine)) + INSERT_AT) < SLOT_BITS'(PERIOD / 2));
     end
   end
+  // verilator lint_on TICKCOUNT
 
 endmodule

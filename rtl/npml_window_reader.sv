@@ -111,16 +111,21 @@ module npml_window_reader
     end
 
     // blocks of one engine follow back to back
+    // Checks start once the local reset has been high for 20 cycles, longer
+    // than the reset wave takes to reach the east end, so that a random start
+    // ahead of the wave is never judged.
+    // verilator lint_off TICKCOUNT
     always_ff @(posedge clk) begin
-      if (rst_n && block_start[engine]) begin
+      if (rst_n && $past(rst_n, 20) && block_start[engine]) begin
         assert (!running || row == '0)
           else $error("engine %0d given a block at row %0d", engine, row);
       end
-      if (rst_n && row_tick[PAIR] && running && row == '0) begin
+      if (rst_n && $past(rst_n, 20) && row_tick[PAIR] && running && row == '0) begin
         assert (block_start[engine])
           else $error("engine %0d has no next block", engine);
       end
     end
+    // verilator lint_on TICKCOUNT
   end
 
   // read ports
@@ -148,12 +153,16 @@ module npml_window_reader
     end
   end
 
+  // verilator lint_off TICKCOUNT
   always_ff @(posedge clk) begin
-    for (int port = 0; port < 2; port++) begin
-      assert ((port_request[port] & (port_request[port] - 1'b1)) == '0)
-        else $error("two reads on window macro %0d", port);
+    if (rst_n && $past(rst_n, 20)) begin
+      for (int port = 0; port < 2; port++) begin
+        assert ((port_request[port] & (port_request[port] - 1'b1)) == '0)
+          else $error("two reads on window macro %0d", port);
+      end
     end
   end
+  // verilator lint_on TICKCOUNT
 
   // even and odd engines of the reading pair
   always_comb begin
