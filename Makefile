@@ -11,7 +11,13 @@ export FLOW_HOME
 COMMON = flow/settings.tcl flow/libraries.tcl flow/lefs.tcl flow/queries.tcl
 PLACE = flow/place.tcl flow/scan_stitch.tcl $(COMMON)
 
-.PHONY: synth-tile place-tile views-tile synth-lane place-lane early-tile early-lane check-floorplan checks
+# last stage that each level reaches, where the checks and the proofs look
+TILE_LAST = build/tile/3_placed
+LANE_LAST = build/lane/3_placed
+
+.PHONY: synth-tile place-tile views-tile synth-lane place-lane early-tile early-lane check-stage check-floorplan \
+  checks eq-tile eq-lane pictures ci-flow
+.DELETE_ON_ERROR:
 
 # tile
 synth-tile: build/synth/npml_tile/npml_tile.v
@@ -27,10 +33,14 @@ build/tile/1_floorplan.odb: build/synth/npml_tile/npml_tile.v flow/tile_floorpla
 build/tile/3_placed.def: build/tile/1_floorplan.odb flow/tile_place.tcl $(PLACE)
 	$(call layout,flow/tile_place.tcl,build/tile/3_placed.log)
 
+build/tile/3_placed.odb build/tile/3_placed.v: build/tile/3_placed.def ;
+
 views-tile: build/tile/views/npml_tile_ss.lib build/tile/views/npml_tile_tt.lib build/tile/views/npml_tile_ff.lib
 
 build/tile/views/npml_tile_ss.lib: build/tile/3_placed.def flow/tile_views.tcl
 	$(call layout,flow/tile_views.tcl,build/tile/views_ss.log,CORNER=SS)
+
+build/tile/views/npml_tile.lef: build/tile/views/npml_tile_ss.lib
 
 build/tile/views/npml_tile_tt.lib: build/tile/3_placed.def flow/tile_views.tcl
 	$(call layout,flow/tile_views.tcl,build/tile/views_tt.log,CORNER=TT)
@@ -38,8 +48,16 @@ build/tile/views/npml_tile_tt.lib: build/tile/3_placed.def flow/tile_views.tcl
 build/tile/views/npml_tile_ff.lib: build/tile/3_placed.def flow/tile_views.tcl
 	$(call layout,flow/tile_views.tcl,build/tile/views_ff.log,CORNER=FF)
 
-early-tile: build/tile/3_placed.def
-	signoff run signoff/npml_tile.toml --early $< > build/tile/early.log 2>&1; tail -1 build/tile/early.log
+early-tile: $(TILE_LAST).def
+	signoff run signoff/npml_tile.toml -j $(THREADS) --early $< --out build/signoff/flow_tile_early > build/tile/early.log 2>&1 \
+	  || { tail -20 build/tile/early.log; exit 1; }
+	tail -1 build/tile/early.log
+
+eq-tile: build/eq/tile/proved
+
+build/eq/tile/proved: $(TILE_LAST).v $(RTL) tools/equivalence.yaml tools/equivalence_netlist.tcl
+	$(call prove,npml_tile,$(@D),$<,build/synth/npml_tile/stages,,clk)
+	touch $@
 
 # top
 synth-lane: build/synth/npml_lane/npml_lane.v
@@ -55,15 +73,42 @@ build/lane/1_floorplan.odb: build/synth/npml_lane/npml_lane.v flow/lane_floorpla
 build/lane/3_placed.def: build/lane/1_floorplan.odb flow/lane_place.tcl $(PLACE)
 	$(call layout,flow/lane_place.tcl,build/lane/3_placed.log)
 
-early-lane: build/lane/3_placed.def
-	signoff run signoff/npml_lane.toml --early $< > build/lane/early.log 2>&1; tail -1 build/lane/early.log
+build/lane/3_placed.odb build/lane/3_placed.v: build/lane/3_placed.def ;
+
+early-lane: $(LANE_LAST).def build/tile/views/npml_tile_tt.lib build/tile/views/npml_tile_ff.lib
+	signoff run signoff/npml_lane.toml -j $(THREADS) --early $< --out build/signoff/flow_lane_early > build/lane/early.log 2>&1 \
+	  || { tail -20 build/lane/early.log; exit 1; }
+	tail -1 build/lane/early.log
+
+eq-lane: build/eq/lane/proved
+
+build/eq/lane/proved: $(LANE_LAST).v $(RTL) tools/equivalence.yaml tools/equivalence_netlist.tcl
+	$(call prove,npml_lane,$(@D),$<,build/synth/npml_lane/stages,npml_tile,clk pclk)
+	touch $@
 
 # own checks
-check-floorplan: build/tile/3_placed.def build/lane/3_placed.def
-	LEVEL=tile openroad -no_splash -exit scripts/check_floorplan.tcl
-	LEVEL=lane openroad -no_splash -exit scripts/check_floorplan.tcl
+check-stage: $(TILE_LAST).def $(LANE_LAST).def
+	$(call layout,scripts/check_stage.tcl,build/tile/check_stage.log,LEVEL=tile DATABASE=$(TILE_LAST).odb) \
+	  || { grep FAIL build/tile/check_stage.log; exit 1; }
+	tail -1 build/tile/check_stage.log
+	$(call layout,scripts/check_stage.tcl,build/lane/check_stage.log,LEVEL=lane DATABASE=$(LANE_LAST).odb) \
+	  || { grep FAIL build/lane/check_stage.log; exit 1; }
+	tail -1 build/lane/check_stage.log
 
-checks: check-floorplan
-	tclsh scripts/slvt_share.tcl build/tile/3_placed.def build/lane/3_placed.def
-	tclsh scripts/hold_area.tcl build/tile/3_placed.def build/lane/3_placed.def
+check-floorplan: $(TILE_LAST).def $(LANE_LAST).def
+	LEVEL=tile DEF=$(TILE_LAST).def openroad -no_splash -exit scripts/check_floorplan.tcl
+	LEVEL=lane DEF=$(LANE_LAST).def openroad -no_splash -exit scripts/check_floorplan.tcl
+
+checks: check-floorplan build/tile/views/npml_tile.lef
+	tclsh scripts/slvt_share.tcl $(TILE_LAST).def $(LANE_LAST).def
+	tclsh scripts/hold_area.tcl $(TILE_LAST).def $(LANE_LAST).def
 	tclsh scripts/pin_alignment.tcl build/tile/views/npml_tile.lef
+
+# placement pictures for the documents
+pictures: $(TILE_LAST).def $(LANE_LAST).def
+	LEVEL=tile DEF=$(TILE_LAST).def QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > build/tile/picture.log 2>&1
+	LEVEL=lane DEF=$(LANE_LAST).def QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > build/lane/picture.log 2>&1
+
+# the flow at full size as far as it goes, for CI
+ci-flow: check-stage early-tile early-lane checks eq-tile eq-lane
+	@echo "flow checks passed"

@@ -19,16 +19,21 @@ proc place_edge {names x} {
   }
 }
 
-# the clock enters at the height of the band, where its spine runs
-set west [concat [ports_like $block {in_sample*}] in_valid [ports_like $block {scan_in*}] rst_n clk]
+# samples and scan on the die-edge end, the rest on the core end
+set west [concat [ports_like $block {in_sample*}] in_valid [ports_like $block {scan_in*}] rst_n]
 set east {}
 foreach name [ports_like $block {*}] {
-  if {$name ni $west} {
+  if {$name ni $west && $name ne "clk"} {
     lappend east $name
   }
 }
 place_edge $west 0
 place_edge $east $die_w
+
+# the clock enters in the middle of the spine corridor
+set spine_track [expr {round(($spine_y + $spine_height / 2 - $track_offset) / $track_pitch)}]
+place_pin -pin_name clk -layer $pin_layer_horizontal -location [list 0 [expr {$track_offset + $spine_track * $track_pitch}]] \
+  -pin_size [list $pin_length $pin_width] -force_to_die_boundary
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue

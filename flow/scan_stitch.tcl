@@ -123,16 +123,33 @@ if {[llength $tiles] == 0} {
   puts "chain $tile_chains: $length flops"
 }
 
-# tie cells left without a load
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
-  set loads 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm isInputSignal]} continue
-    incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+# Placement buffered the nets from the RTL's tied or passed-through scan outputs before the
+# chains existed. Ties and buffers that now drive nothing go, and each port's net takes the
+# port's name, since a net left with that name reads as the port's own in the DEF.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} continue
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
   }
-  if {$loads == 0} {
-    odb::dbInst_destroy $inst
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getName] eq $name} continue
+  set stale [$block findNet $name]
+  if {$stale ne "NULL"} {
+    $stale rename scan_unstitched_[incr scan_links]
   }
+  $net rename $name
 }

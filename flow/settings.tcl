@@ -1,8 +1,8 @@
 # floorplan
 set site asap7sc7p5t
 set row_height 0.270
-set tile_width 112.752
-set tile_height 170.64
+set tile_width 94.608
+set tile_height 136.08
 set tile_utilization 0.68
 set channel 9.504
 set west_end 25.92
@@ -13,6 +13,8 @@ set edge_margin 2.16
 set core_margin 0.432
 set macro_halo 1.08
 set alley 12.0
+set spine_layer M7
+set spine_height 2.16
 
 # routing
 set tile_signal_layers M2-M6

@@ -43,8 +43,42 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "scan shift holds both resets inactive, and the synchronizers are left out of the chains"
 
+# request and acknowledge toggles of the configuration and the tap snapshot
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.cfg_req", "u_control.snap_req", "u_control_core.cfg_ack", "u_control_core.snap_ack"]
+modes = ["func"]
+reason = "each toggle enters a sync_2ff wrapper on the other clock and is compared as a level"
+
+# configuration held in the pclk domain while its request is pending
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.cfg_alpha", "u_control.cfg_step", "u_control.cfg_freeze"]
+to = ["u_control_core.alpha", "u_control_core.step", "u_control_core.freeze"]
+modes = ["func"]
+reason = "the core loads the held values only while the synchronized cfg_req differs from cfg_ack"
+
+# tap snapshot held in the core until the control side has read it
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_core.snap_p1", "u_control_core.snap_p2"]
+to = ["u_control.read_low", "u_control.read_high"]
+modes = ["func"]
+reason = "the control side takes the snapshot only once the synchronized snap_ack equals snap_req"
+
+# APB fields that the register map leaves undefined
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "paddr[1:0] is ignored and no register defines pwdata above bit 9, as the interface's Registers section says"
+
+[[allow]]
+what = "constant_output"
+names = ["prdata[10]", "prdata[12]", "prdata[13]", "prdata[14]", "prdata[15]", "prdata[28]", "prdata[29]", "prdata[31]"]
+reason = "no register defines these read bits at 8 engines, and undefined bits read as zero"
+
 # bumps on M9 along the north band, one for each rail every 50 um
 [power]
 mode = "func"
-sources.VDD = [["M9", 10.8, 190.8], ["M9", 60.8, 190.8], ["M9", 110.8, 190.8], ["M9", 160.8, 190.8], ["M9", 210.8, 190.8], ["M9", 260.8, 190.8], ["M9", 310.8, 190.8], ["M9", 360.8, 190.8], ["M9", 410.8, 190.8], ["M9", 460.8, 190.8], ["M9", 510.8, 190.8], ["M9", 560.8, 190.8], ["M9", 610.8, 190.8], ["M9", 660.8, 190.8], ["M9", 710.8, 190.8], ["M9", 760.8, 190.8], ["M9", 810.8, 190.8], ["M9", 860.8, 190.8], ["M9", 910.8, 190.8], ["M9", 960.8, 190.8], ["M9", 1010.8, 190.8]]
-sources.VSS = [["M9", 13.4, 190.8], ["M9", 63.4, 190.8], ["M9", 113.4, 190.8], ["M9", 163.4, 190.8], ["M9", 213.4, 190.8], ["M9", 263.4, 190.8], ["M9", 313.4, 190.8], ["M9", 363.4, 190.8], ["M9", 413.4, 190.8], ["M9", 463.4, 190.8], ["M9", 513.4, 190.8], ["M9", 563.4, 190.8], ["M9", 613.4, 190.8], ["M9", 663.4, 190.8], ["M9", 713.4, 190.8], ["M9", 763.4, 190.8], ["M9", 813.4, 190.8], ["M9", 863.4, 190.8], ["M9", 913.4, 190.8], ["M9", 963.4, 190.8], ["M9", 1013.4, 190.8]]
+sources.VDD = [["M9", 12.6, 156.6], ["M9", 62.6, 156.6], ["M9", 112.6, 156.6], ["M9", 162.6, 156.6], ["M9", 212.6, 156.6], ["M9", 262.6, 156.6], ["M9", 312.6, 156.6], ["M9", 362.6, 156.6], ["M9", 412.6, 156.6], ["M9", 462.6, 156.6], ["M9", 512.6, 156.6], ["M9", 562.6, 156.6], ["M9", 612.6, 156.6], ["M9", 662.6, 156.6], ["M9", 712.6, 156.6], ["M9", 762.6, 156.6], ["M9", 812.6, 156.6], ["M9", 862.6, 156.6]]
+sources.VSS = [["M9", 10.0, 156.6], ["M9", 60.0, 156.6], ["M9", 110.0, 156.6], ["M9", 160.0, 156.6], ["M9", 210.0, 156.6], ["M9", 260.0, 156.6], ["M9", 310.0, 156.6], ["M9", 360.0, 156.6], ["M9", 410.0, 156.6], ["M9", 460.0, 156.6], ["M9", 510.0, 156.6], ["M9", 560.0, 156.6], ["M9", 610.0, 156.6], ["M9", 660.0, 156.6], ["M9", 710.0, 156.6], ["M9", 760.0, 156.6], ["M9", 810.0, 156.6], ["M9", 860.0, 156.6]]

@@ -1,0 +1,21 @@
+# LEVEL=tile|lane DEF=FILE QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl
+
+set level $::env(LEVEL)
+set design [expr {$level eq "tile" ? "npml_tile" : "npml_lane"}]
+source flow/settings.tcl
+set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/lefs.tcl
+read_def $::env(DEF)
+
+# cells and macros without wires, so that the floorplan reads at a small size
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend options -display_option [list "Layers/$layer" false]
+}
+# at the top the tiles' pins and obstructions would hide the floorplan
+if {$level eq "lane"} {
+  lappend options -display_option [list "Misc/Instances/Pins" false]
+  lappend options -display_option [list "Misc/Instances/Blockages" false]
+}
+set width [expr {$level eq "tile" ? 400 : 900}]
+save_image {*}$options -width $width runs/${design}_placed.png
