@@ -59,3 +59,8 @@ tail -1 $(2)/eqcheck.log
 endef
 comma = ,
 quoted = $(subst ' ','$(comma) ',$(foreach item,$(1),'$(item)'))
+
+# installed tools that the flow calls
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
