@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/route.mk
 
 RTL ?= rtl/npml_pkg.sv \
        $(filter-out rtl/npml_pkg.sv,$(wildcard rtl/*.sv)) \
@@ -12,10 +13,10 @@ COMMON = flow/settings.tcl flow/libraries.tcl flow/lefs.tcl flow/queries.tcl
 PLACE = flow/place.tcl flow/scan_stitch.tcl $(COMMON)
 
 # last stage that each level reaches, where the checks and the proofs look
-TILE_LAST = build/tile/3_placed
+TILE_LAST = build/tile_route/6_final
 LANE_LAST = build/lane/3_placed
 
-.PHONY: synth-tile place-tile views-tile synth-lane place-lane early-tile early-lane check-stage check-floorplan \
+.PHONY: test model four-state bench test-sizes route-clean-tile synth-tile place-tile views-tile synth-lane place-lane early-tile early-lane check-stage check-floorplan \
   checks eq-tile eq-lane pictures ci-flow
 .DELETE_ON_ERROR:
 
@@ -110,5 +111,46 @@ pictures: $(TILE_LAST).def $(LANE_LAST).def
 	LEVEL=lane DEF=$(LANE_LAST).def QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > build/lane/picture.log 2>&1
 
 # the flow at full size as far as it goes, for CI
-ci-flow: check-stage early-tile early-lane checks eq-tile eq-lane
+ci-flow: check-stage route-clean-tile early-tile early-lane checks eq-tile eq-lane
 	@echo "flow checks passed"
+
+include flow/route.mk
+
+$(TILE_ROUTE)/6_final.odb $(TILE_ROUTE)/6_final.v: $(TILE_ROUTE)/6_final.def ;
+
+# the router's own checker must leave no marker
+route-clean-tile: $(TILE_ROUTE)/6_final.def
+	test -f $(TILE_ROUTE)/reports/5_2_route_drc.rpt
+	test ! -s $(TILE_ROUTE)/reports/5_2_route_drc.rpt
+
+# other sizes of the tile, for the window and survivor maps at 9 and 12 engines
+test-sizes:
+	scripts/bench_at_size.sh 9 workload gaps taps
+	scripts/bench_at_size.sh 12 workload gaps taps
+
+# reference model, and its run on a wrong channel, which must fail
+model:
+	mkdir -p build/model
+	$(call model_run,build/model/model.log) || { tail -20 build/model/model.log; exit 1; }
+	tail -3 build/model/model.log
+	if $(call model_run,build/model/model_wrong_channel.log,tests/cases/model_wrong_channel.args); then \
+	  echo "model passed on a wrong channel"; exit 1; fi
+	echo "model fails on a wrong channel, as it must"
+
+# no control output unknown after reset, in the four-state simulator; fails without a core reset
+four-state:
+	mkdir -p build/model
+	$(call four_state,build/model/four_state.log) || { tail -20 build/model/four_state.log; exit 1; }
+	tail -1 build/model/four_state.log
+	if $(call four_state,build/model/four_state_bad.log,tests/cases/four_state_no_core_reset.args); then \
+	  echo "four-state check passed without a reset"; exit 1; fi
+	echo "four-state check fails without a reset, as it must"
+
+# bench, coverage and mutants through the sign-off command
+SIGNOFF_JOBS ?= 12
+bench:
+	signoff run signoff/npml_tile.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_tile_bench
+	signoff run signoff/npml_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane_bench
+
+test: model four-state bench ci-flow test-sizes
+	@echo "all tests passed"

@@ -3,8 +3,8 @@ design = "designs/npml_tile.json"
 
 [files]
 synth = "build/synth/npml_tile/npml_tile.v"
-def = "build/tile/6_final.def"
-gds = "build/tile/6_final.gds"
+def = "build/tile_route/6_final.def"
+gds = "build/tile_route/6_final.gds"
 
 [[mode]]
 name = "func"

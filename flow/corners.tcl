@@ -1,0 +1,45 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corners {SS FF}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+
+# every corner in one session, for repair
+# Views are written with one corner a session, because with several the fast view gets the slow clock-to-output.
+# Two files of the RVT SIMPLE group match at FF, and the first in order is the one that the platform names.
+define_corners {*}$corners
+foreach corner $corners {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+}
+
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
+# slack, tree and limits at each corner, and the worst paths
+proc report_stage {stem} {
+  global corners
+  set summary $stem.txt
+  report_design_area > $summary
+  report_worst_slack -max >> $summary
+  report_tns -max >> $summary
+  report_worst_slack -min >> $summary
+  report_tns -min >> $summary
+  foreach corner $corners {
+    report_clock_latency -corner $corner >> $summary
+    report_clock_skew -corner $corner >> $summary
+    report_checks -path_delay max -corner $corner -format slack_only >> $summary
+    report_checks -path_delay min -corner $corner -format slack_only >> $summary
+    report_checks -path_delay min -corner $corner -group_path_count 20 -fields {slew cap fanout} > ${stem}_hold_$corner.txt
+  }
+  report_checks -path_delay max -corner [lindex $corners 0] -group_path_count 20 -fields {slew cap fanout} > ${stem}_setup.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > ${stem}_electrical.txt
+  report_cell_usage -verbose > ${stem}_cells.txt
+  puts [format "%s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" [file tail $stem] \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+}

@@ -1,0 +1,48 @@
+set design npml_tile
+source flow/settings.tcl
+source flow/corners.tcl
+set reports build/tile_route/reports
+file mkdir $reports
+
+read_db build/tile_route/3_placed.odb
+read_sdc flow/npml_tile.sdc
+source $platform/setRC.tcl
+set_dont_use $layout_dont_use
+
+# a buffer between every port and the logic, which the port check of sign-off asks for
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+detailed_placement
+
+# clock wires are priced on M5, where the trunks run, and not at the platform's 51 ohm/um
+set_wire_rc -clock -layer M5
+
+# tree
+# SLVT buffers keep the insertion near 200 ps at SS, well inside the tile's 280 ps.
+# The skew limit leaves a third of the 30 ps local budget for routing.
+set tree_skew 20
+set tree_options {}
+if {[info exists ::env(ROUTE_HOOKS)]} {
+  source $::env(ROUTE_HOOKS)
+}
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  {*}$tree_options
+report_cts -out_file $reports/4_cts_buffers.txt
+
+# port budgets count from the mean register arrival once the tree is built
+set ::clock_tree_built 1
+read_sdc flow/npml_tile.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage $reports/4_cts_tree
+
+# repair at both corners
+# scan_en is free in this SDC, so the shift paths are repaired for hold as well
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage $reports/4_cts
+write_db build/tile_route/4_cts.odb
