@@ -7,6 +7,7 @@ RTL ?= rtl/npml_pkg.sv \
 
 TILE_UNITS ?= npml_stream_reg npml_tile_schedule npml_window_writer npml_window_reader npml_engine npml_survivor_writer
 
+FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 COMMON = flow/settings.tcl flow/libraries.tcl flow/lefs.tcl flow/queries.tcl

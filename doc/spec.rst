@@ -44,16 +44,24 @@ Sizing
 in the lane, a block carries L = 2304 / (N - 48) payload symbols, so that the
 engines are exactly fully loaded.
 
-=========  ===  ============  =======  ==========  ============  ===========
-ENGINES    N    Payload L     W        Block B     Rows (window) Rows (surv.)
-=========  ===  ============  =======  ==========  ============  ===========
-12         96   48            1        96          12            9
-9          72   96            2        144         18            15
-8          64   144           3        192         24            21
-=========  ===  ============  =======  ==========  ============  ===========
+=========  ===  ============  =======  ==========  =============  =============
+ENGINES    N    Payload L     W        Block B     Window rows    Survivor rows
+=========  ===  ============  =======  ==========  =============  =============
+12         96   48            1        96          12             9
+9          72   96            2        144         18             15
+8          64   144           3        192         24             21
+=========  ===  ============  =======  ==========  =============  =============
 
 W = L / 48 is the payload in words, B = L + 48 is the block length in symbols,
 and the rotation period is P = 8 x ``ENGINES`` x W slots, which equals B.
+``ENGINES`` is 8. The first synthesis at 12 engines gave 83,243 cells a tile
+(6,315 an engine), about 700,000 cells in the lane as placed. At 8 engines a
+tile synthesizes to 58,532 cells and places at 60,182, and the lane places at
+534,253 cells with the top's 52,797. Of the supported values, 8 comes nearest
+the planned 310,000, and the planned size of the lane is corrected to about
+535,000 placed cells, because an engine needs about 6,100 cells for its 64
+candidates, recursion and whitening.
+
 Ten engines would need one and a half words of payload, and eleven give no
 whole payload. Seven need 336 samples of window for each engine, which exceeds
 the 2,048 samples that a tile's two window macros hold.
@@ -71,8 +79,8 @@ Decision               Gray code of the index: 0 -> ``00``, 1 -> ``01``,
                        2 -> ``11``, 3 -> ``10``
 alpha, ``p1``, ``p2``  10-bit two's complement, 9 fraction bits
                        (-1 to +511/512)
-``Q1``, ``Q2``, ``Q3`` 11-bit two's complement, 9 fraction bits
-``c1``, ``c2``, ``c3`` 9-bit two's complement, in quarter-LSB units
+``Q1`` to ``Q3``       11-bit two's complement, 9 fraction bits
+``c1`` to ``c3``       9-bit two's complement, in quarter-LSB units
 Whitened sample ``z``  12-bit two's complement, quarter-LSB units
 Branch metric          8-bit unsigned, 0 to 240
 Path metric            10-bit unsigned, modulo 1024
@@ -147,7 +155,7 @@ With lambda(i) = 2i - 3::
    BM            = floor( d^2 / 4 )
 
 At a step whose sample belongs to an erased word, every branch metric is zero.
-E fits 13 bits (|z| <= 1536, |c| <= 128). d is in units of 2 LSB, and BM lies
+E fits 13 bits (``|z| <= 1536``, ``|c| <= 128``). d is in units of 2 LSB, and BM lies
 in 0 to 240.
 
 The bound matters to the add-compare-select. All four states can be reached

@@ -24,6 +24,7 @@ place-8e-first  lane   888f317, work tree  placement  +58.7     0    -5.3   n/a 
 place-8e-spine  lane   888f317, work tree  placement  +32.8     0    -5.5   n/a       n/a  119,693, 75%          50,721
 place-8e        tile   888f317, work tree  placement  +23.0     0    -20.8  n/a       n/a  8,666, 68%            60,182
 place-8e        lane   888f317, work tree  placement  +60.4     0    -5.6   n/a       n/a  119,925, 75%          52,797
+route-tile      tile   6f49a6a             routed     +15.0     0    +10.4  0         0    8,963, 71%            64,160
 ==============  =====  ==================  =========  ========  ===  =====  ========  ===  ====================  ======
 
 The first 8-engine synthesis of the top stopped on the feeder and was run
@@ -35,6 +36,7 @@ cells of the top leave out its tiles and macros. The records:
 - ``scan-en.rst``: scan enable left free in the flow's constraints.
 - ``chain-order.rst``: core chains through the tiles from west to east.
 - ``synth-8e.rst``: synthesis at 8 engines and the new outline.
+- ``route-tile.rst``: the tile's clock tree, routing and views.
 - ``place-8e.rst``: placement at 8 engines, the spine corridor and the stitch
   cleanup.
 

@@ -1,4 +1,4 @@
-# LEVEL=tile|lane DEF=FILE QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl
+# LEVEL=tile|lane DEF=FILE [STAGE=routed] QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl
 
 set level $::env(LEVEL)
 set design [expr {$level eq "tile" ? "npml_tile" : "npml_lane"}]
@@ -8,9 +8,12 @@ source flow/lefs.tcl
 read_def $::env(DEF)
 
 # cells and macros without wires, so that the floorplan reads at a small size
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
 set options {}
+if {$stage ne "routed"} {
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list "Layers/$layer" false]
+}
 }
 # at the top the tiles' pins and obstructions would hide the floorplan
 if {$level eq "lane"} {
@@ -18,4 +21,4 @@ if {$level eq "lane"} {
   lappend options -display_option [list "Misc/Instances/Blockages" false]
 }
 set width [expr {$level eq "tile" ? 400 : 900}]
-save_image {*}$options -width $width runs/${design}_placed.png
+save_image {*}$options -width $width runs/${design}_${stage}.png
