@@ -1,0 +1,54 @@
+# flat timing of the top with every tile copy as a netlist, one corner and mode a session
+FLAT_CORNERS = SS FF
+FLAT_MODES = func shift
+FLAT_DIR = build/flat
+
+# inputs: the sign-off runs of both levels, or the routed tile and the placed top with FLAT_INPUTS=placed
+FLAT_INPUTS ?= signoff
+ifeq ($(FLAT_INPUTS),placed)
+FLAT_TILE_NETLIST ?= build/tile_route/6_final.v
+FLAT_TILE_SPEF ?= build/tile_route/6_final.spef
+FLAT_LANE_NETLIST ?= build/lane/3_placed.v
+FLAT_LANE_SPEF ?= none
+else
+FLAT_TILE_NETLIST ?= build/signoff/npml_tile/layout/final.v
+FLAT_TILE_SPEF ?= build/signoff/npml_tile/parasitics/$(corner).spef
+FLAT_LANE_NETLIST ?= build/signoff/npml_lane/layout/final.v
+FLAT_LANE_SPEF ?= build/signoff/npml_lane/parasitics/$(corner).spef
+endif
+
+flat_inputs = CORNER=$(corner) SIGNOFF_MODE=$(mode) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+  FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF)
+flat_runs = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),flat-$(corner)-$(mode)))
+
+.PHONY: flat-timing flat-timing-late-tile $(flat_runs)
+.NOTPARALLEL: flat-timing
+
+# each run keeps its report whatever the verdict, and flat-timing judges them all
+$(flat_runs): corner = $(word 2,$(subst -, ,$@))
+$(flat_runs): mode = $(word 3,$(subst -, ,$@))
+$(flat_runs):
+	rm -f $(FLAT_DIR)/$(corner)_$(mode).txt
+	$(call layout,scripts/flat_timing.tcl,$(FLAT_DIR)/$(corner)_$(mode).log,$(flat_inputs) FLAT_REPORT=$(FLAT_DIR)/$(corner)_$(mode).txt) || true
+	tail -1 $(FLAT_DIR)/$(corner)_$(mode).log
+
+# a tile whose clock is 60 ps late must fail on local skew
+flat-timing-late-tile: corner = FF
+flat-timing-late-tile: mode = func
+flat-timing-late-tile:
+	rm -f $(FLAT_DIR)/late_tile.txt
+	$(call layout,scripts/flat_timing.tcl,$(FLAT_DIR)/late_tile.log,$(flat_inputs) FLAT_REPORT=$(FLAT_DIR)/late_tile.txt \
+	  FLAT_EXTRA=tests/cases/flat_timing_late_tile.tcl) && { echo "flat timing passed with a late tile"; exit 1; } || true
+	grep -q "^flat timing FF func: FAIL (.*local skew to neighbours at [^(]*u_tile3" $(FLAT_DIR)/late_tile.txt \
+	  || { tail -1 $(FLAT_DIR)/late_tile.log; echo "flat timing missed the late tile"; exit 1; }
+	@echo "flat timing fails with a late tile, as it must"
+
+flat-timing: $(flat_runs) flat-timing-late-tile
+	@failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  for mode in $(FLAT_MODES); do \
+	    grep -qx "flat timing $$corner $$mode: PASS" $(FLAT_DIR)/$${corner}_$$mode.txt 2> /dev/null || failed=1; \
+	  done; \
+	done; \
+	if [ $$failed = 1 ]; then echo "flat timing failed, see $(FLAT_DIR)"; exit 1; fi
+	@echo "flat timing passed"
