@@ -5,5 +5,5 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeregfile_128x64.lef
 
 if {$design eq "npml_lane"} {
-  read_lef build/tile/views/npml_tile.lef
+  read_lef build/tile_route/views/npml_tile.lef
 }

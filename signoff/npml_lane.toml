@@ -3,8 +3,8 @@ design = "designs/npml_lane.json"
 
 [files]
 synth = "build/synth/npml_lane/npml_lane.v"
-def = "build/lane/6_final.def"
-gds = "build/lane/6_final.gds"
+def = "build/lane_route/6_final.def"
+gds = "build/lane_route/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -12,9 +12,9 @@ model = ["rtl/lib/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "npml_tile"
-lef = "build/tile/views/npml_tile.lef"
-gds = "build/tile/6_final.gds"
-lib = { slow = "build/tile/views/npml_tile_ss.lib", typical = "build/tile/views/npml_tile_tt.lib", fast = "build/tile/views/npml_tile_ff.lib" }
+lef = "build/tile_route/views/npml_tile.lef"
+gds = "build/tile_route/6_final.gds"
+lib = { slow = "build/tile_route/views/npml_tile_ss.lib", typical = "build/tile_route/views/npml_tile_tt.lib", fast = "build/tile_route/views/npml_tile_ff.lib" }
 
 [[mode]]
 name = "func"
