@@ -15,6 +15,10 @@ foreach corner $corners {
     }
     read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
+  if {$design eq "npml_lane"} {
+    read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
+    read_liberty -corner $corner build/tile_route/views/npml_tile_[string tolower $corner].lib
+  }
 }
 
 if {[info exists ::env(PNR_HOOKS)]} {

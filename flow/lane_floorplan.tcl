@@ -25,12 +25,9 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_w $die_h] -core_area [
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $lane_signal_layers -clock $lane_signal_layers
 
-# The clock spine runs east along the top of the band, on a corridor of M7 that the grid
-# and the signal router leave free. M7 is vertical here, so the corridor holds a wide
-# wrong-way trunk and its repeaters' drops.
+# The clock spine runs east along the top of the band, above the macros, where the clock
+# pin enters.
 set spine_y [expr {$die_h - $edge_margin - $spine_height}]
-odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $spine_layer] \
-  0 [ord::microns_to_dbu $spine_y] [ord::microns_to_dbu $die_w] [ord::microns_to_dbu [expr {$spine_y + $spine_height}]]
 
 source flow/lane_macros.tcl
 

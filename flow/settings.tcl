@@ -13,7 +13,7 @@ set edge_margin 2.16
 set core_margin 0.432
 set macro_halo 1.08
 set alley 12.0
-set spine_layer M7
+set spine_layers M6-M7
 set spine_height 2.16
 
 # routing

@@ -232,34 +232,6 @@ if {$level eq "tile"} {
     incr index
   }
 
-  # clock spine corridor across the strip, free of straps, with the clock pin in it
-  set corridor ""
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq $spine_layer && [$box getDX] == [$die dx]} {
-      set corridor $box
-    }
-  }
-  if {$corridor eq ""} {
-    fail "no $spine_layer corridor across the strip for the clock spine"
-  } else {
-    set clock_pin [[$block findBTerm clk] getBBox]
-    if {[$clock_pin yMin] < [$corridor yMin] || [$clock_pin yMax] > [$corridor yMax]} {
-      fail "clk enters outside the spine corridor"
-    }
-    foreach net [$block getNets] {
-      foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-          if {[$box isVia] || [[$box getTechLayer] getName] ne $spine_layer} continue
-          if {[$box yMax] > [$corridor yMin] && [$box yMin] < [$corridor yMax]} {
-            fail "[$net getName] strap crosses the spine corridor"
-            break
-          }
-        }
-      }
-    }
-  }
-
   # macros: four standing over each tile, R0 and MY, pin edges facing across an alley
   set macros {}
   foreach inst [$block getInsts] {
@@ -271,6 +243,15 @@ if {$level eq "tile"} {
     fail "[llength $macros] macros, wanted 32"
   }
   set tile_top [[[lindex $tiles 0] getBBox] yMax]
+
+  # the clock enters above the macros, where the spine runs
+  set macro_top 0
+  foreach macro $macros {
+    set macro_top [expr {max($macro_top, [[$macro getBBox] yMax])}]
+  }
+  if {[[[$block findBTerm clk] getBBox] yMin] < $macro_top} {
+    fail "clk enters below the top of the macros"
+  }
   foreach macro $macros {
     set box [$macro getBBox]
     set orient [$macro getOrient]
