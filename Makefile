@@ -1,5 +1,7 @@
 include tools/tools.mk
 include tools/route.mk
+include scripts/flat_timing.mk
+include scripts/scan_shift.mk
 
 RTL ?= rtl/npml_pkg.sv \
        $(filter-out rtl/npml_pkg.sv,$(wildcard rtl/*.sv)) \
@@ -13,11 +15,14 @@ export FLOW_HOME
 COMMON = flow/settings.tcl flow/libraries.tcl flow/lefs.tcl flow/queries.tcl
 PLACE = flow/place.tcl flow/scan_stitch.tcl $(COMMON)
 
+# the routed tile's views, which the top is built against
+TILE_VIEWS = build/tile_route/views
+
 # last stage that each level reaches, where the checks and the proofs look
 TILE_LAST = build/tile_route/6_final
-LANE_LAST = build/lane/3_placed
+LANE_LAST = build/lane_route/6_final
 
-.PHONY: test model four-state bench test-sizes route-clean-tile synth-tile place-tile views-tile synth-lane place-lane early-tile early-lane check-stage check-floorplan \
+.PHONY: test signoff macro-power route-clean-lane model four-state bench test-sizes route-clean-tile synth-tile place-tile synth-lane place-lane early-tile early-lane check-stage check-floorplan \
   checks eq-tile eq-lane pictures ci-flow
 .DELETE_ON_ERROR:
 
@@ -37,19 +42,6 @@ build/tile/3_placed.def: build/tile/1_floorplan.odb flow/tile_place.tcl $(PLACE)
 
 build/tile/3_placed.odb build/tile/3_placed.v: build/tile/3_placed.def ;
 
-views-tile: build/tile/views/npml_tile_ss.lib build/tile/views/npml_tile_tt.lib build/tile/views/npml_tile_ff.lib
-
-build/tile/views/npml_tile_ss.lib: build/tile/3_placed.def flow/tile_views.tcl
-	$(call layout,flow/tile_views.tcl,build/tile/views_ss.log,CORNER=SS)
-
-build/tile/views/npml_tile.lef: build/tile/views/npml_tile_ss.lib
-
-build/tile/views/npml_tile_tt.lib: build/tile/3_placed.def flow/tile_views.tcl
-	$(call layout,flow/tile_views.tcl,build/tile/views_tt.log,CORNER=TT)
-
-build/tile/views/npml_tile_ff.lib: build/tile/3_placed.def flow/tile_views.tcl
-	$(call layout,flow/tile_views.tcl,build/tile/views_ff.log,CORNER=FF)
-
 early-tile: $(TILE_LAST).def
 	signoff run signoff/npml_tile.toml -j $(THREADS) --early $< --out build/signoff/flow_tile_early > build/tile/early.log 2>&1 \
 	  || { tail -20 build/tile/early.log; exit 1; }
@@ -64,12 +56,12 @@ build/eq/tile/proved: $(TILE_LAST).v $(RTL) tools/equivalence.yaml tools/equival
 # top
 synth-lane: build/synth/npml_lane/npml_lane.v
 
-build/synth/npml_lane/npml_lane.v: $(RTL) flow/npml_lane.sdc tools/synth.tcl build/tile/views/npml_tile_ss.lib
-	$(call synthesize,npml_lane,$(@D),flow/npml_lane.sdc,,npml_tile,$(MACRO_LIB_SS) build/tile/views/npml_tile_ss.lib)
+build/synth/npml_lane/npml_lane.v: $(RTL) flow/npml_lane.sdc tools/synth.tcl $(TILE_VIEWS)/npml_tile_ss.lib
+	$(call synthesize,npml_lane,$(@D),flow/npml_lane.sdc,,npml_tile,$(MACRO_LIB_SS) $(TILE_VIEWS)/npml_tile_ss.lib)
 
 place-lane: build/lane/3_placed.def
 
-build/lane/1_floorplan.odb: build/synth/npml_lane/npml_lane.v flow/lane_floorplan.tcl flow/lane_macros.tcl flow/lane_pins.tcl flow/lane_grid.tcl flow/scan_swap.tcl $(COMMON)
+build/lane/1_floorplan.odb: build/synth/npml_lane/npml_lane.v $(TILE_VIEWS)/npml_tile.lef flow/lane_floorplan.tcl flow/lane_macros.tcl flow/lane_pins.tcl flow/lane_grid.tcl flow/scan_swap.tcl $(COMMON)
 	$(call layout,flow/lane_floorplan.tcl,build/lane/1_floorplan.log)
 
 build/lane/3_placed.def: build/lane/1_floorplan.odb flow/lane_place.tcl $(PLACE)
@@ -77,7 +69,7 @@ build/lane/3_placed.def: build/lane/1_floorplan.odb flow/lane_place.tcl $(PLACE)
 
 build/lane/3_placed.odb build/lane/3_placed.v: build/lane/3_placed.def ;
 
-early-lane: $(LANE_LAST).def build/tile/views/npml_tile_tt.lib build/tile/views/npml_tile_ff.lib
+early-lane: $(LANE_LAST).def $(TILE_VIEWS)/npml_tile_tt.lib $(TILE_VIEWS)/npml_tile_ff.lib
 	signoff run signoff/npml_lane.toml -j $(THREADS) --early $< --out build/signoff/flow_lane_early > build/lane/early.log 2>&1 \
 	  || { tail -20 build/lane/early.log; exit 1; }
 	tail -1 build/lane/early.log
@@ -101,10 +93,10 @@ check-floorplan: $(TILE_LAST).def $(LANE_LAST).def
 	LEVEL=tile DEF=$(TILE_LAST).def openroad -no_splash -exit scripts/check_floorplan.tcl
 	LEVEL=lane DEF=$(LANE_LAST).def openroad -no_splash -exit scripts/check_floorplan.tcl
 
-checks: check-floorplan build/tile/views/npml_tile.lef
+checks: check-floorplan $(TILE_VIEWS)/npml_tile.lef
 	tclsh scripts/slvt_share.tcl $(TILE_LAST).def $(LANE_LAST).def
 	tclsh scripts/hold_area.tcl $(TILE_LAST).def $(LANE_LAST).def
-	tclsh scripts/pin_alignment.tcl build/tile/views/npml_tile.lef
+	tclsh scripts/pin_alignment.tcl $(TILE_VIEWS)/npml_tile.lef
 
 # placement pictures for the documents
 pictures: $(TILE_LAST).def $(LANE_LAST).def
@@ -112,7 +104,7 @@ pictures: $(TILE_LAST).def $(LANE_LAST).def
 	LEVEL=lane DEF=$(LANE_LAST).def QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > build/lane/picture.log 2>&1
 
 # the flow at full size as far as it goes, for CI
-ci-flow: check-stage route-clean-tile early-tile early-lane checks eq-tile eq-lane
+ci-flow: check-stage route-clean-tile route-clean-lane early-tile early-lane checks eq-tile eq-lane
 	@echo "flow checks passed"
 
 include flow/route.mk
@@ -123,6 +115,10 @@ $(TILE_ROUTE)/6_final.odb $(TILE_ROUTE)/6_final.v: $(TILE_ROUTE)/6_final.def ;
 route-clean-tile: $(TILE_ROUTE)/6_final.def
 	test -f $(TILE_ROUTE)/reports/5_2_route_drc.rpt
 	test ! -s $(TILE_ROUTE)/reports/5_2_route_drc.rpt
+
+route-clean-lane: $(LANE_ROUTE)/6_final.def
+	test -f $(LANE_ROUTE)/reports/5_2_route_drc.rpt
+	test ! -s $(LANE_ROUTE)/reports/5_2_route_drc.rpt
 
 # other sizes of the tile, for the window and survivor maps at 9 and 12 engines
 test-sizes:
@@ -155,3 +151,28 @@ bench:
 
 test: model four-state bench ci-flow test-sizes
 	@echo "all tests passed"
+
+# every level from the checkout to GDS and views, the sign-off command at each level, tile first,
+# then the project's own checks; every part runs and any failure fails the target
+SIGNOFF_LEVEL_JOBS ?= 8
+signoff: finish-tile views-tile-route finish-lane views-lane
+	mkdir -p build/signoff
+	@failed=""; \
+	for level in npml_tile npml_lane; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_LEVEL_JOBS) > build/signoff/$$level.log 2>&1; \
+	  tail -1 build/signoff/$$level.log; \
+	  tail -1 build/signoff/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
+	done; \
+	for check in four-state scan-shift flat-timing checks macro-power; do \
+	  $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  tail -1 build/signoff/$$check.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; \
+	echo "signed off at both levels, own checks passed"
+
+# no macro counts with less than 2 mW in the top's sign-off power; fails on a low table
+macro-power:
+	tclsh scripts/macro_power.tcl build/signoff/npml_lane/power/instances.tsv
+	if tclsh scripts/macro_power.tcl tests/cases/macro_power_low.tsv > /dev/null; then \
+	  echo "macro power check passed a low macro"; exit 1; fi
+	echo "macro power check fails on a low macro, as it must"

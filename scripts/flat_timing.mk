@@ -3,13 +3,13 @@ FLAT_CORNERS = SS FF
 FLAT_MODES = func shift
 FLAT_DIR = build/flat
 
-# inputs: the sign-off runs of both levels, or the routed tile and the placed top with FLAT_INPUTS=placed
+# inputs: the sign-off runs of both levels, or the flow's own routed levels with FLAT_INPUTS=layout
 FLAT_INPUTS ?= signoff
-ifeq ($(FLAT_INPUTS),placed)
+ifeq ($(FLAT_INPUTS),layout)
 FLAT_TILE_NETLIST ?= build/tile_route/6_final.v
 FLAT_TILE_SPEF ?= build/tile_route/6_final.spef
-FLAT_LANE_NETLIST ?= build/lane/3_placed.v
-FLAT_LANE_SPEF ?= none
+FLAT_LANE_NETLIST ?= build/lane_route/6_final.v
+FLAT_LANE_SPEF ?= build/lane_route/6_final.spef
 else
 FLAT_TILE_NETLIST ?= build/signoff/npml_tile/layout/final.v
 FLAT_TILE_SPEF ?= build/signoff/npml_tile/parasitics/$(corner).spef

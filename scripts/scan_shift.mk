@@ -1,7 +1,7 @@
 include tools/scan_shift.mk
 
 TILE_NETLIST ?= build/tile_route/6_final.v
-LANE_NETLIST ?= build/lane/3_placed.v
+LANE_NETLIST ?= build/lane_route/6_final.v
 
 SCAN_DIR = build/scan_shift
 SCAN_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
