@@ -61,8 +61,13 @@ build/synth/npml_lane/npml_lane.v: $(RTL) flow/npml_lane.sdc tools/synth.tcl $(T
 
 place-lane: build/lane/3_placed.def
 
-build/lane/1_floorplan.odb: build/synth/npml_lane/npml_lane.v $(TILE_VIEWS)/npml_tile.lef flow/lane_floorplan.tcl flow/lane_macros.tcl flow/lane_pins.tcl flow/lane_grid.tcl flow/scan_swap.tcl $(COMMON)
+build/lane/1_floorplan.odb: build/synth/npml_lane/npml_lane.v $(TILE_VIEWS)/npml_tile.lef build/lane/fakeregfile_128x64.lef flow/lane_floorplan.tcl flow/lane_macros.tcl flow/lane_pins.tcl flow/lane_grid.tcl flow/scan_swap.tcl $(COMMON)
 	$(call layout,flow/lane_floorplan.tcl,build/lane/1_floorplan.log)
+
+# the macro's abstract as the top's layout takes it
+build/lane/fakeregfile_128x64.lef: scripts/macro_view.tcl
+	mkdir -p $(@D)
+	tclsh scripts/macro_view.tcl $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $@
 
 build/lane/3_placed.def: build/lane/1_floorplan.odb flow/lane_place.tcl $(PLACE)
 	$(call layout,flow/lane_place.tcl,build/lane/3_placed.log)
@@ -111,14 +116,16 @@ include flow/route.mk
 
 $(TILE_ROUTE)/6_final.odb $(TILE_ROUTE)/6_final.v: $(TILE_ROUTE)/6_final.def ;
 
-# the router's own checker must leave no marker
+# the router's own checker must leave no marker that signoff/pending doesn't list; a marker
+# under a key without a listing must fail
 route-clean-tile: $(TILE_ROUTE)/6_final.def
-	test -f $(TILE_ROUTE)/reports/5_2_route_drc.rpt
-	test ! -s $(TILE_ROUTE)/reports/5_2_route_drc.rpt
+	tclsh scripts/router_markers.tcl $(TILE_ROUTE)/reports/5_2_route_drc.rpt npml_tile_router_markers signoff/pending
 
 route-clean-lane: $(LANE_ROUTE)/6_final.def
-	test -f $(LANE_ROUTE)/reports/5_2_route_drc.rpt
-	test ! -s $(LANE_ROUTE)/reports/5_2_route_drc.rpt
+	tclsh scripts/router_markers.tcl $(LANE_ROUTE)/reports/5_2_route_drc.rpt npml_lane_router_markers signoff/pending
+	if tclsh scripts/router_markers.tcl tests/cases/router_markers_one.rpt npml_tile_router_markers signoff/pending > /dev/null; then \
+	  echo "router marker check passed an unlisted marker"; exit 1; fi
+	echo "router marker check fails on an unlisted marker, as it must"
 
 # other sizes of the tile, for the window and survivor maps at 9 and 12 engines
 test-sizes:

@@ -2,8 +2,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeregfile_128x64.lef
-
 if {$design eq "npml_lane"} {
+  read_lef build/lane/fakeregfile_128x64.lef
   read_lef build/tile_route/views/npml_tile.lef
 }

@@ -24,10 +24,10 @@ options = technology.load_layout_options
 config = options.lefdef_config
 config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 config.lef_files += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
-config.lef_files += arguments.lef
+config.lef_files += [os.path.abspath(path) for path in arguments.lef]
 config.read_lef_with_def = False
 config.macro_layout_files = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds")))
-config.macro_layout_files += arguments.gds
+config.macro_layout_files += [os.path.abspath(path) for path in arguments.gds]
 config.macro_resolution_mode = 2
 
 layout = db.Layout()

@@ -66,7 +66,7 @@ $(LANE_ROUTE)/6_final.odb $(LANE_ROUTE)/6_final.v $(LANE_ROUTE)/6_final.spef: $(
 
 # the tiles' layout goes in whole; the macro model has no layout of its own
 $(LANE_ROUTE)/6_final.gds: $(LANE_ROUTE)/6_final.def $(TILE_ROUTE)/6_final.gds $(TILE_ROUTE)/views/npml_tile.lef flow/merge_gds.py
-	$(PYTHON_EXE) flow/merge_gds.py $< $@ --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	$(PYTHON_EXE) flow/merge_gds.py $< $@ --lef build/lane/fakeregfile_128x64.lef \
 	  --lef $(TILE_ROUTE)/views/npml_tile.lef --gds $(TILE_ROUTE)/6_final.gds --allow-empty 'fakeregfile_128x64' > $(LANE_ROUTE)/6_gds.log 2>&1
 
 # one corner a session, or every view takes the slow clock-to-output

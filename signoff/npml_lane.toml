@@ -9,6 +9,7 @@ gds = "build/lane_route/6_final.gds"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/lib/fakeregfile_128x64.sv"]
+lef = "build/lane/fakeregfile_128x64.lef"
 
 [[macro]]
 name = "npml_tile"
