@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second reading of the plan added the
-cases S1 to S4. Each row gives the failing case, its severity, the fix now in
+cases S1 to S4, and the change of the clock spine's layer when the top was
+first routed was reviewed as case S5. Each row gives the failing case, its severity, the fix now in
 the specification and the test or run that covers it. Bench runs are named by
 their plusargs in the testbench ``tb/npml_lane_tb.sv``.
 
@@ -116,8 +117,9 @@ Findings
      - A 700 um trunk on M5 with the default wire estimate takes up to 500 ps,
        and the plan counted 32 macro clock pins where there are 64.
      - medium
-     - The clock spine runs on M7, and insertion is split as 320 ps top,
-       280 ps tile and 50 ps margin.
+     - The clock spine is a buffered tree of double-width wires on M6 and M7
+       along the band, with one tap per tile position (case S5), and
+       insertion is split as 320 ps top, 280 ps tile and 50 ps margin.
      - The skew and insertion script on the first clock tree, in flat timing.
    * - R13
      - Sign-off takes up to 6 mW a macro from the Liberty against the 2 mW
@@ -174,3 +176,14 @@ Findings
        survivor maps.
      - The tile's port assertions in the bench built at 8, 9 and 12 engines
        (``make test-sizes``).
+   * - S5
+     - A trunk along the strip on M7 runs against the kit's direction for
+       that layer (vertical), which the router does not draw, and one
+       unrepeated 880 um line of it reads about 90 ps from end to end, most
+       of the local budget between neighbours.
+     - medium
+     - The spine runs along the strip on M6, whose resistance equals M7's,
+       as a buffered binary tree from the middle of the strip to one tap per
+       tile position, at double width and spacing. M7 takes the drops.
+     - Flat timing of ``route-lane``: skew and insertion over the whole
+       domain and the local budget by position (``make flat-timing``).

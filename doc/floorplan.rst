@@ -109,8 +109,8 @@ North band
 ----------
 
 The band is 41.04 um deep: the macros stand 33.6 um tall on the tile's north
-edge, then 3.12 um of rows, the 2.16 um spine corridor and a 2.16 um margin to
-the die edge. The macros stand so that their M4 supply pins cross the band's
+edge, then 7.44 um of rows that hold the clock spine, its taps and the band's
+horizontal wiring. The macros stand so that their M4 supply pins cross the band's
 M5 straps, and M6 straps carry the supply up to M7.
 
 Each position holds two pairs of macros. The macro's pins all lie on one long
@@ -149,8 +149,8 @@ Tile   west   449   M4     2,745            every 6th track, scan pins spread
 Tile   east   449   M4     2,745            on the partner's track
 Tile   north  455   M5     1,971            every 2nd track, tracks under the
                                             M5 straps skipped
-Lane   west   396   M4     3,600            every 9th track, ``clk`` in the
-                                            spine corridor
+Lane   west   396   M4     3,600            every 9th track, ``clk`` at the
+                                            spine's height
 Lane   east   190   M4     3,600            every 18th track
 =====  =====  ====  =====  ===============  =====================================
 
@@ -159,15 +159,23 @@ The long edges of the strip carry no signal pins.
 Clocking
 --------
 
-``clk`` enters the west edge at y = 173.868 um and runs east on a spine along
-the top of the band. M7 is the vertical layer of the kit, so the spine is a
-wide trunk in the non-preferred direction on a corridor reserved for it: an M7
-routing obstruction from y = 172.8 to 174.96 um across the whole strip, which
-the supply grid stops at and the signal router keeps out of. The trunk is
-drawn there at the clock-tree stage. Each position takes one tap from the
-spine, which drops to the tile's ``clk`` pin at 0.92 of the tile width and to
-the eight port clock gates of its four macros, so neighbouring tiles and a
-tile and its own macros share all of their clock path down to the tap.
+``clk`` enters the west edge at y = 173.868 um and runs east on a spine
+along the top of the band, in the rows above the macros. The spine is a
+buffered binary tree with one tap at each tile position, right above the
+tile's ``clk`` pin at 0.92 of the tile width. A feed of three repeaters takes
+the clock from the pin to the middle of the strip, and three levels of
+BUFx24 buffers split it to the eight taps, each at the same wire length from
+the middle, so neighbouring positions share all but the last two levels. The
+spine's nets carry a rule of double width and spacing on M6 and M7. M6 takes
+the runs along the strip, since M7 is the vertical layer of the kit and the
+router lays no wire against a layer's direction. M6 has the resistance of M7
+(11.9 against 12.5 ohm/um at least width).
+
+Each tap drives the tile's ``clk`` pin and a tree over the band's registers
+and the clock gates of its four macros, and the taps at the ends also take the
+west and east ends' registers. The tree builder reads the tile's insertion
+from its timing view and delays the band's registers and macro clocks by that
+much, so the registers of every level meet within the local budget.
 
 =========================  ==========
 Budget                     Value (ps)
@@ -181,7 +189,20 @@ Skew, local                30
 =========================  ==========
 
 The local skew applies between neighbouring tiles and between a tile and its
-own macros. ``pclk`` has its own tree at the east end.
+own macros. ``pclk`` has its own tree at the east end. Flat timing of the
+first routed top gives 36.7 ps of skew over the whole domain and 587.7 ps of
+insertion at SS, and 32.0 ps at worst between a tile and its own macros
+(``u_tile0`` at FF, run ``route-lane``).
+
+Layout views
+------------
+
+The tile's abstract blocks every layer over its outline. Its blockages on M3
+to M6 end at the outline, so that the top's wires reach the pins on the edges.
+The top takes a run-time copy of the macro's abstract in which the M4 supply
+rails and blockage start 0.3 um inside the pin edge, because the kit's
+abstract starts them 0.024 um from its pins and no wire can then land on a pin
+within the spacing rules. The macro model has no layout.
 
 Tile port budgets
 -----------------
@@ -223,8 +244,7 @@ Layer  Tile                                  Top
 M1-M2  rails, 0.018 um                       rails, 0.018 um
 M5     0.12 um pairs, 5.4 um pitch           the same, and 2.7 um pitch over the macros
 M6     0.288 um pairs, 8.64 um pitch, pins   0.288 um pairs, 8.64 um pitch
-M7                                           0.544 um pairs, 21.6 um pitch, cut at the
-                                             spine corridor
+M7                                           0.544 um pairs, 21.6 um pitch
 M8                                           1.6 um pairs, 43.2 um pitch
 M9                                           1.6 um pairs, 50 um pitch
 =====  ====================================  ==============================================

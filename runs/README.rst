@@ -3,29 +3,33 @@ Runs
 
 One row per level and run. Slacks are in ps at the slow corner (SS, 0.63 V,
 100 C) with 5% derates and the setup uncertainty of 27 ps, under ideal clocks
-until a level has a clock tree. Hold is the worst hold slack that the flow saw,
-before any clock tree, so it is not yet a sign-off figure. Area is the placed
-cell area over the core, macros and tiles included at the top. Cells are the
-placed standard cells without taps, except in the 12-engine rows, which give
-the DEF's component count. Nothing has been routed yet, so overflow and router
-DRC counts are not available.
+until a level has a clock tree. Hold is the worst hold slack that the flow saw
+at either corner, before any clock tree in placement rows, so only routed rows
+are near sign-off figures. Area is the placed cell area over the core, macros
+and tiles included at the top. Cells are the placed standard cells without
+taps, except in the 12-engine rows, which give the DEF's component count.
+Overflow counts gcells over capacity after repair on the global routes, and
+DRC the router's own markers.
 
-==============  =====  ==================  =========  ========  ===  =====  ========  ===  ====================  ======
-Run             Level  Commit              Stage      WNS       TNS  Hold   Overflow  DRC  Area (um2)            Cells
-==============  =====  ==================  =========  ========  ===  =====  ========  ===  ====================  ======
-synth-12e       tile   before 888f317      synthesis  +1 (est)  n/a  n/a    n/a       n/a  11,025 (synthesized)  83,243
-place-12e       tile   before 888f317      placement  +27.2     0    -20.8  n/a       n/a  12,267, 64%           87,981
-place-12e       lane   before 888f317      placement  +46.2     0    -5.9   n/a       n/a  170,949, 77%          59,930
-synth-8e        tile   888f317, work tree  synthesis  +6 (est)  n/a  n/a    n/a       n/a  7,757 (synthesized)   58,532
-synth-8e-first  lane   888f317, work tree  failed     n/a       n/a  n/a    n/a       n/a  n/a                   n/a
-synth-8e        lane   888f317, work tree  synthesis  +3 (est)  n/a  n/a    n/a       n/a  5,402 (synthesized)   34,693
-place-8e-first  tile   888f317, work tree  placement  +24.1     0    -20.8  n/a       n/a  8,669, 68%            n/a
-place-8e-first  lane   888f317, work tree  placement  +58.7     0    -5.3   n/a       n/a  119,894, 75%          n/a
-place-8e-spine  lane   888f317, work tree  placement  +32.8     0    -5.5   n/a       n/a  119,693, 75%          50,721
-place-8e        tile   888f317, work tree  placement  +23.0     0    -20.8  n/a       n/a  8,666, 68%            60,182
-place-8e        lane   888f317, work tree  placement  +60.4     0    -5.6   n/a       n/a  119,925, 75%          52,797
-route-tile      tile   6f49a6a             routed     +15.0     0    +10.4  0         0    8,963, 71%            64,160
-==============  =====  ==================  =========  ========  ===  =====  ========  ===  ====================  ======
+==============  =====  ==================  =========  ========  ===  =====  ========  =====  ====================  ======
+Run             Level  Commit              Stage      WNS       TNS  Hold   Overflow  DRC    Area (um2)            Cells
+==============  =====  ==================  =========  ========  ===  =====  ========  =====  ====================  ======
+synth-12e       tile   before 888f317      synthesis  +1 (est)  n/a  n/a    n/a       n/a    11,025 (synthesized)  83,243
+place-12e       tile   before 888f317      placement  +27.2     0    -20.8  n/a       n/a    12,267, 64%           87,981
+place-12e       lane   before 888f317      placement  +46.2     0    -5.9   n/a       n/a    170,949, 77%          59,930
+synth-8e        tile   888f317, work tree  synthesis  +6 (est)  n/a  n/a    n/a       n/a    7,757 (synthesized)   58,532
+synth-8e-first  lane   888f317, work tree  failed     n/a       n/a  n/a    n/a       n/a    n/a                   n/a
+synth-8e        lane   888f317, work tree  synthesis  +3 (est)  n/a  n/a    n/a       n/a    5,402 (synthesized)   34,693
+place-8e-first  tile   888f317, work tree  placement  +24.1     0    -20.8  n/a       n/a    8,669, 68%            n/a
+place-8e-first  lane   888f317, work tree  placement  +58.7     0    -5.3   n/a       n/a    119,894, 75%          n/a
+place-8e-spine  lane   888f317, work tree  placement  +32.8     0    -5.5   n/a       n/a    119,693, 75%          50,721
+place-8e        tile   888f317, work tree  placement  +23.0     0    -20.8  n/a       n/a    8,666, 68%            60,182
+place-8e        lane   888f317, work tree  placement  +60.4     0    -5.6   n/a       n/a    119,925, 75%          52,797
+route-tile      tile   6f49a6a             routed     +15.0     0    +10.4  0         0      8,963, 71%            64,160
+route-lane-1    lane   14723a3, work tree  routed     -3.1      -3   +15.0  2,898     19514  n/a                   n/a
+route-lane-2    lane   14723a3, work tree  routed     n/a       n/a  n/a    5         4786   n/a                   n/a
+route-lane      lane   14723a3, work tree  routed     +90.9     0    +11.6  3         64     120,176, 75%          54,027
+==============  =====  ==================  =========  ========  ===  =====  ========  =====  ====================  ======
 
 The first 8-engine synthesis of the top stopped on the feeder and was run
 again once the feeder's tap delay stages were gone. Synthesized areas and
@@ -39,7 +43,13 @@ cells of the top leave out its tiles and macros. The records:
 - ``route-tile.rst``: the tile's clock tree, routing and views.
 - ``place-8e.rst``: placement at 8 engines, the spine corridor and the stitch
   cleanup.
+- ``route-lane.rst``: the top's spine, routing and views, the three layout
+  faults met on the way, flat timing and the scan shift.
+- ``signoff-1.rst``: the first whole sign-off runs of both levels.
 
 ``npml_tile_placed.png`` and ``npml_lane_placed.png`` show the placed
-levels of ``place-8e``. Log excerpts of the tools are kept in
+levels of ``place-8e``, ``npml_tile_routed.png`` the tile of ``route-tile`` and
+``npml_lane_routed.png`` the top of ``route-lane``. The first two lane rows
+stopped at extraction or carried the faults that their record describes, so
+their slack is from the global routes or missing. Log excerpts of the tools are kept in
 ``tools/logs.rst``.
