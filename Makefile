@@ -22,7 +22,7 @@ TILE_VIEWS = build/tile_route/views
 TILE_LAST = build/tile_route/6_final
 LANE_LAST = build/lane_route/6_final
 
-.PHONY: test signoff macro-power route-clean-lane model four-state bench test-sizes route-clean-tile synth-tile place-tile synth-lane place-lane early-tile early-lane check-stage check-floorplan \
+.PHONY: test signoff views macro-power route-clean-lane model four-state bench test-sizes route-clean-tile synth-tile place-tile synth-lane place-lane early-tile early-lane check-stage check-floorplan \
   checks eq-tile eq-lane pictures ci-flow
 .DELETE_ON_ERROR:
 
@@ -176,6 +176,9 @@ signoff: finish-tile views-tile-route finish-lane views-lane
 	done; \
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; \
 	echo "signed off at both levels, own checks passed"
+
+# hand-off views of both levels
+views: finish-tile views-tile-route finish-lane views-lane
 
 # no macro counts with less than 2 mW in the top's sign-off power; fails on a low table
 macro-power:

@@ -10,20 +10,30 @@ neighbouring lanes can abut it.
 Hand-off views
 --------------
 
-=====================  ==================================================
-View                   Content
-=====================  ==================================================
-GDS                    top and tile layout, merged with the kit's cells
-Netlist                routed Verilog of the top and of the tile
-LEF                    abstract of the tile, and of the top for the chip
-Liberty                the tile at SS and FF, and timing models of the top
-SPEF                   extracted parasitics of each level
-SDC                    constraints of each level in modes ``func`` and
-                       ``shift``
-=====================  ==================================================
+=========  =================================================  ====================================
+View       Content                                            File under ``build/``
+=========  =================================================  ====================================
+GDS        top and tile layout, merged with the kit's cells   ``lane_route/6_final.gds``,
+                                                              ``tile_route/6_final.gds``
+Netlist    routed Verilog of the top and of the tile          ``lane_route/6_final.v``,
+                                                              ``tile_route/6_final.v``
+LEF        abstract of the top for the chip, and of the tile  ``lane_route/views/npml_lane.lef``,
+                                                              ``tile_route/views/npml_tile.lef``
+Liberty    timing models at SS, TT and FF of both levels      ``lane_route/views/npml_lane_*.lib``,
+                                                              ``tile_route/views/npml_tile_*.lib``
+SPEF       extracted parasitics of each level                 ``lane_route/6_final.spef``,
+                                                              ``tile_route/6_final.spef``
+SDC        constraints of each level, modes ``func`` and      ``flow/npml_lane.sdc``,
+           ``shift`` by ``SIGNOFF_MODE``                      ``flow/npml_tile.sdc``
+=========  =================================================  ====================================
 
-``make views`` builds them from the committed files. Views that rest on the
-SRAM macro's typical-only Liberty are estimates at the slow and fast corners.
+``make views`` builds them from the committed files. Each Liberty view is
+written in a session with its corner alone and without a driving cell on the
+inputs. Views that rest on the SRAM macro's typical-only Liberty are estimates
+at the slow and fast corners. The SRAM macro has no layout in the kit, so the
+GDS holds none for its 32 instances, and the top's layout was made against a
+copy of its abstract whose supply rails clear the pins (see the floorplan's
+Layout views).
 
 Connection
 ----------

@@ -8,66 +8,73 @@ row of a 5:1 strip, each beside four 128x64 two-port SRAMs, and the top level
 around them feeds the stream, traces decisions back, adapts the two-tap noise
 predictor by LMS and hosts an APB3 control port on its own clock.
 
-![placed lane](runs/npml_lane_placed.png)
+![routed lane](runs/npml_lane_routed.png)
 
-The design is **not signed off**. The tile is routed and meets timing at SS and
-FF; the top is placed at the real clock, and its clock tree, routing and the
-whole sign-off of both levels are the next work.
+The design is **not signed off**. Both levels are routed to GDS with their
+views, and the whole sign-off has run once at each level. The tile's sign-off
+is open only on static IR drop. The top's open items are listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs named, recorded in [runs/](runs/README.rst), at
-commit 6f49a6a unless marked. Placement slacks use ideal clocks. Figures that
+Figures come from the runs named, recorded in [runs/](runs/README.rst). Tile
+figures are from commit 6f49a6a, top figures from commit a5f60f4. Figures that
 rest on the SRAM's typical-only Liberty are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput | 48 decisions a cycle | 48.0 | bench `test=workload` |
 | Latency | within 196 cycles at 12 engines | 152 at 12, 248 at 8 (the built size) | bench, `make test-sizes` |
-| Core clock, SS | 0.903 ns | tile routed +15.0 ps; lane placed +60.4 ps | `route-tile`, `place-8e` |
-| Hold, FF | met | tile routed +10.4 ps; lane not routed | `route-tile` |
-| Cells, as placed | about 310,000 | 534,253 (8 x 60,182 + 52,797) at 8 engines | `place-8e` |
+| Core clock, SS | 0.903 ns | tile +15.0 ps (sign-off); top +90.9 ps (flow) | `route-tile`, `route-lane` |
+| Hold, FF | met | tile +10.4 ps (sign-off); top +11.6 ps (flow) | `route-tile`, `route-lane` |
+| Tile-to-tile and tile-to-macro paths, flat | met at SS and FF | all met; worst hold +24.6 ps (tile to macro, FF) | `route-lane` flat timing |
+| Skew, whole core domain | 120 ps | 36.7 ps over 85,644 sinks | `route-lane` flat timing |
+| Insertion, whole core domain | 650 ps | 587.7 ps at SS | `route-lane` flat timing |
+| Local skew | 30 ps | 32.0 ps at worst (u_tile0 to its macros, FF), open | `route-lane` flat timing |
+| Cells, as placed | about 310,000 | 567,307 (8 x 64,160 + 54,027) at 8 engines, routed | `route-tile`, `route-lane` |
 | Engines per tile | 7 to 12 | 8 (nearest 310,000 of 8, 9, 12) | `synth-12e`, `synth-8e` |
-| SLVT cells | at most 25% | tile 16.5% routed, lane 3.5% placed | `route-tile`, `place-8e` |
-| Hold buffers | under 7% of cell area | tile 2.4% | `route-tile` |
-| Tile skew and insertion | 30 ps local, 280 ps tile share | 8.5 ps, 176 ps mean | `route-tile` |
-| Outline | strip about 5:1 | 903.3 x 177.1 um (5.1:1) | `place-8e` |
-| Tiles | 68% utilization, channels at most 10 um | 67.5% placed, 70.7% routed; 9.5 um | `place-8e`, `route-tile` |
-| Feedthrough pins | within one track | 449 of 449 aligned | `route-tile` LEF |
-| Coverage | 90% lines and branches | passed | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | passed | sign-off mutants |
-| Skew and insertion, whole domain | 120 ps, 650 ps | not measured | |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | not measured | |
+| SLVT cells | at most 25% | tile 16.5%, top 4.3% | `route-tile`, `route-lane` |
+| Hold buffers | under 7% of cell area | tile 2.4%, top 3.2% | `route-tile`, `route-lane` |
+| Outline | strip about 5:1 | 903.3 x 177.1 um (5.1:1) | `route-lane` |
+| Tiles | 68% utilization, channels at most 10 um | 70.7% routed; 9.5 um | `route-tile` |
+| Feedthrough pins | within one track | 449 of 449 on the partner's track | `route-tile` LEF |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.52% VDD, 0.89% VSS, open; top see `signoff-1` | sign-off `ir` |
+| Coverage | 90% lines and branches | 98.6% and 97.4% | sign-off coverage |
+| Mutants | at the bars | 26 of 30 main, 17 of 20 control | sign-off mutants |
 
 ## Closed and open
 
 Closed: specification, interface, design review, reference model, the whole
-RTL at full size, the testbench (all sixteen bench items, coverage and mutants
-pass in sign-off), constraints for both modes at both levels, synthesis and
-placement of both levels at 0.903 ns, equivalence of the last netlist of each
-level with the RTL, the tile's clock tree, routing, GDS and views, and the own
-checks (floorplan and scan targets, SLVT share, hold-buffer area, pin
-alignment).
+RTL at full size, the testbench, constraints for both modes at both levels,
+synthesis, placement, clock trees, routing, GDS and views of both levels,
+equivalence of each level's last netlist with the RTL, flat timing of every
+path class at SS and FF in both modes, the scan shift simulation through all
+nine chains of the routed netlists, the four-state run, and the own checks
+(floorplan and scan targets, SLVT share, hold-buffer area, pin alignment,
+router markers, macro power). The tile's whole sign-off passes every check
+but `ir`.
 
-Open:
-- The top's clock tree (with the M7 spine), routing, GDS merge and views.
-- Whole sign-off runs of both levels: DRC, LVS, power, IR drop, gate-level
-  simulation, crossings and structure on routed layouts.
-- Flat timing of the top with the tile's parasitics, the whole-domain skew and
-  insertion, and the scan shift simulation through every chain.
-- The placed size is 534,253 cells against the planned 310,000. The engine
-  needs about 6,100 cells (64 candidates, recursion, whitening), so even 8
-  engines, the smallest supported count, give about 60,000 cells a tile. The
-  planned size is corrected in the specification; nothing was padded or cut.
+Open, each with its figure in `signoff/pending` or `runs/signoff-1.rst`:
+- Static IR drop inside the tile (0.52% VDD, 0.89% VSS against 0.5%).
+- 64 router markers at the top: one at the lowest pin of each macro, which
+  stands directly on the tile's edge, and one supply via array in the band.
+- Local skew of 32.0 ps between `u_tile0` and its macros at FF.
+- The top's sign-off items listed in `runs/signoff-1.rst`.
+- The placed size is 567,307 cells against the planned 310,000. The engine
+  needs about 6,100 cells, so even 8 engines, the smallest supported count,
+  give about 64,000 cells a tile. The planned size is corrected in the
+  specification; nothing was padded or cut.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: model, bench, flow at full size as far as it goes, early sign-off, equivalence and own checks |
-| `make model` | the reference model on its own |
-| `make place-tile place-lane` | synthesis, floorplan and placement of each level |
-| `make checks` | own checks: floorplan, SLVT share, hold-buffer area, pin alignment |
+| `make test` | the CI test: model, bench, both levels through detailed routing, early sign-off, equivalence and own checks |
+| `make signoff` | both levels to GDS and views, the sign-off command at each level, and the own checks |
+| `make views` | GDS, netlists, LEF, Liberty and SPEF of both levels (see the integration notes) |
+| `make flat-timing` | flat timing of the top across both levels at SS and FF, in both modes |
+| `make scan-shift` | gate-level shift through every scan chain of the routed netlists |
+| `make checks` | floorplan, SLVT share, hold-buffer area and pin alignment |
 
 The project needs the installed sign-off command `signoff`, and the synthesis,
 layout, simulation and equivalence tools named in [tools/](tools/README.rst),
@@ -79,5 +86,6 @@ is rebuilt by make from committed files.
 - [Specification](doc/spec.rst)
 - [Interface](doc/interface.rst)
 - [Floorplan and clocking](doc/floorplan.rst)
+- [Integration notes](doc/integration.rst)
 - [Design review](doc/design_review.rst)
 - [Runs](runs/README.rst)
