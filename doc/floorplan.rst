@@ -249,8 +249,15 @@ M8                                           1.6 um pairs, 43.2 um pitch
 M9                                           1.6 um pairs, 50 um pitch
 =====  ====================================  ==============================================
 
-The top reaches each tile's M6 pins from M7. Bumps on M9 lie along the band at
-y = 156.6 um, one for each rail every 50 um: VSS at x = 10.0 + 50 k um and VDD
-at x = 12.6 + 50 k um, for k = 0 to 17. Sign-off takes each macro's power from
-its Liberty and the workload, about 3 to 6 mW a macro at the planned activity
-(estimate), which is above the 2 mW that the grid must carry.
+The top reaches each tile's M6 pins from M7. Bumps on M9 form a regular
+pattern of 50 um on each rail, VSS at x = 10.0 + 50 k um and VDD at
+x = 12.6 + 50 k um for k = 0 to 17, in rows at y = 31.6, 81.6 and 129.6 um.
+Sign-off takes each bump as three points along its strap, for a 16 um pad.
+The M9 straps end at the last M8 strap, at y = 137.3 um, so the band above it
+has neither M8 nor M9, and its macros draw over M7. The first sign-off read a
+drop of 15.5% on VDD and 25.6% on VSS there (run ``signoff-1``), far over the
+2.5% share, so the band needs its own M8 straps and a row of bumps.
+
+Sign-off takes each macro's power from its Liberty and the workload. The least
+of the 32 macros counts with 2.544 mW (run ``signoff-1``), above the 2 mW that
+the grid must carry.

@@ -29,6 +29,9 @@ route-tile      tile   6f49a6a             routed     +15.0     0    +10.4  0   
 route-lane-1    lane   14723a3, work tree  routed     -3.1      -3   +15.0  2,898     19514  n/a                   n/a
 route-lane-2    lane   14723a3, work tree  routed     n/a       n/a  n/a    5         4786   n/a                   n/a
 route-lane      lane   14723a3, work tree  routed     +90.9     0    +11.6  3         64     120,176, 75%          54,027
+route-lane-gap  lane   4fc8fb4, work tree  global     -6.3      -7   +11.4  39        n/a    n/a                   n/a
+signoff-1       tile   4fc8fb4             sign-off   +15.0     0    +10.4  0         0      8,963, 71%            64,160
+signoff-1       lane   4fc8fb4             sign-off   +100.7    0    +11.5  3         64     120,176, 75%          54,027
 ==============  =====  ==================  =========  ========  ===  =====  ========  =====  ====================  ======
 
 The first 8-engine synthesis of the top stopped on the feeder and was run
@@ -45,7 +48,8 @@ cells of the top leave out its tiles and macros. The records:
   cleanup.
 - ``route-lane.rst``: the top's spine, routing and views, the three layout
   faults met on the way, flat timing and the scan shift.
-- ``signoff-1.rst``: the first whole sign-off runs of both levels.
+- ``signoff-1.rst``: the first whole sign-off runs of both levels, flat
+  timing on their parasitics, and the ``route-lane-gap`` try.
 
 ``npml_tile_placed.png`` and ``npml_lane_placed.png`` show the placed
 levels of ``place-8e``, ``npml_tile_routed.png`` the tile of ``route-tile`` and

@@ -1,4 +1,21 @@
 name,figure,value
+npml_lane,bench_decisions_per_cycle,48
+npml_lane,bench_latency_cycles,248
+npml_lane,bench_power_from_ns,793.737
+npml_lane,bench_power_to_ns,6210.83
+npml_lane,cell_area_um2,8019.32
+npml_lane,core_area_um2,159995
+npml_lane,die_area_um2,159995
+npml_lane,excepted_endpoints,180
+npml_lane,exceptions,8
+npml_lane,hold_slack_ns,0.011499
+npml_lane,max_delays_ns,10.903
+npml_lane,period_ns,0.903
+npml_lane,power_mw,451.015
+npml_lane,setup_slack_ns,0.100734
+npml_lane,synth_cells,35257
+npml_lane,timed_endpoints,54094
+npml_lane,wire_length_um,594491
 npml_tile,bench_decisions_per_cycle,48
 npml_tile,bench_latency_cycles,248
 npml_tile,bench_power_from_ns,793.737

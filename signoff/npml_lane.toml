@@ -78,8 +78,9 @@ what = "constant_output"
 names = ["prdata[10]", "prdata[12]", "prdata[13]", "prdata[14]", "prdata[15]", "prdata[28]", "prdata[29]", "prdata[31]"]
 reason = "no register defines these read bits at 8 engines, and undefined bits read as zero"
 
-# bumps on M9 along the north band, one for each rail every 50 um
+# bumps on M9 in a regular pattern of 50 um on each rail, in three rows over the tile row up to
+# the band's edge, where the M9 straps end, each bump a 16 um pad taken as three points along its strap
 [power]
 mode = "func"
-sources.VDD = [["M9", 12.6, 156.6], ["M9", 62.6, 156.6], ["M9", 112.6, 156.6], ["M9", 162.6, 156.6], ["M9", 212.6, 156.6], ["M9", 262.6, 156.6], ["M9", 312.6, 156.6], ["M9", 362.6, 156.6], ["M9", 412.6, 156.6], ["M9", 462.6, 156.6], ["M9", 512.6, 156.6], ["M9", 562.6, 156.6], ["M9", 612.6, 156.6], ["M9", 662.6, 156.6], ["M9", 712.6, 156.6], ["M9", 762.6, 156.6], ["M9", 812.6, 156.6], ["M9", 862.6, 156.6]]
-sources.VSS = [["M9", 10.0, 156.6], ["M9", 60.0, 156.6], ["M9", 110.0, 156.6], ["M9", 160.0, 156.6], ["M9", 210.0, 156.6], ["M9", 260.0, 156.6], ["M9", 310.0, 156.6], ["M9", 360.0, 156.6], ["M9", 410.0, 156.6], ["M9", 460.0, 156.6], ["M9", 510.0, 156.6], ["M9", 560.0, 156.6], ["M9", 610.0, 156.6], ["M9", 660.0, 156.6], ["M9", 710.0, 156.6], ["M9", 760.0, 156.6], ["M9", 810.0, 156.6], ["M9", 860.0, 156.6]]
+sources.VDD = [["M9", 12.6, 24.6], ["M9", 62.6, 24.6], ["M9", 112.6, 24.6], ["M9", 162.6, 24.6], ["M9", 212.6, 24.6], ["M9", 262.6, 24.6], ["M9", 312.6, 24.6], ["M9", 362.6, 24.6], ["M9", 412.6, 24.6], ["M9", 462.6, 24.6], ["M9", 512.6, 24.6], ["M9", 562.6, 24.6], ["M9", 612.6, 24.6], ["M9", 662.6, 24.6], ["M9", 712.6, 24.6], ["M9", 762.6, 24.6], ["M9", 812.6, 24.6], ["M9", 862.6, 24.6], ["M9", 12.6, 31.6], ["M9", 62.6, 31.6], ["M9", 112.6, 31.6], ["M9", 162.6, 31.6], ["M9", 212.6, 31.6], ["M9", 262.6, 31.6], ["M9", 312.6, 31.6], ["M9", 362.6, 31.6], ["M9", 412.6, 31.6], ["M9", 462.6, 31.6], ["M9", 512.6, 31.6], ["M9", 562.6, 31.6], ["M9", 612.6, 31.6], ["M9", 662.6, 31.6], ["M9", 712.6, 31.6], ["M9", 762.6, 31.6], ["M9", 812.6, 31.6], ["M9", 862.6, 31.6], ["M9", 12.6, 38.6], ["M9", 62.6, 38.6], ["M9", 112.6, 38.6], ["M9", 162.6, 38.6], ["M9", 212.6, 38.6], ["M9", 262.6, 38.6], ["M9", 312.6, 38.6], ["M9", 362.6, 38.6], ["M9", 412.6, 38.6], ["M9", 462.6, 38.6], ["M9", 512.6, 38.6], ["M9", 562.6, 38.6], ["M9", 612.6, 38.6], ["M9", 662.6, 38.6], ["M9", 712.6, 38.6], ["M9", 762.6, 38.6], ["M9", 812.6, 38.6], ["M9", 862.6, 38.6], ["M9", 12.6, 74.6], ["M9", 62.6, 74.6], ["M9", 112.6, 74.6], ["M9", 162.6, 74.6], ["M9", 212.6, 74.6], ["M9", 262.6, 74.6], ["M9", 312.6, 74.6], ["M9", 362.6, 74.6], ["M9", 412.6, 74.6], ["M9", 462.6, 74.6], ["M9", 512.6, 74.6], ["M9", 562.6, 74.6], ["M9", 612.6, 74.6], ["M9", 662.6, 74.6], ["M9", 712.6, 74.6], ["M9", 762.6, 74.6], ["M9", 812.6, 74.6], ["M9", 862.6, 74.6], ["M9", 12.6, 81.6], ["M9", 62.6, 81.6], ["M9", 112.6, 81.6], ["M9", 162.6, 81.6], ["M9", 212.6, 81.6], ["M9", 262.6, 81.6], ["M9", 312.6, 81.6], ["M9", 362.6, 81.6], ["M9", 412.6, 81.6], ["M9", 462.6, 81.6], ["M9", 512.6, 81.6], ["M9", 562.6, 81.6], ["M9", 612.6, 81.6], ["M9", 662.6, 81.6], ["M9", 712.6, 81.6], ["M9", 762.6, 81.6], ["M9", 812.6, 81.6], ["M9", 862.6, 81.6], ["M9", 12.6, 88.6], ["M9", 62.6, 88.6], ["M9", 112.6, 88.6], ["M9", 162.6, 88.6], ["M9", 212.6, 88.6], ["M9", 262.6, 88.6], ["M9", 312.6, 88.6], ["M9", 362.6, 88.6], ["M9", 412.6, 88.6], ["M9", 462.6, 88.6], ["M9", 512.6, 88.6], ["M9", 562.6, 88.6], ["M9", 612.6, 88.6], ["M9", 662.6, 88.6], ["M9", 712.6, 88.6], ["M9", 762.6, 88.6], ["M9", 812.6, 88.6], ["M9", 862.6, 88.6], ["M9", 12.6, 122.6], ["M9", 62.6, 122.6], ["M9", 112.6, 122.6], ["M9", 162.6, 122.6], ["M9", 212.6, 122.6], ["M9", 262.6, 122.6], ["M9", 312.6, 122.6], ["M9", 362.6, 122.6], ["M9", 412.6, 122.6], ["M9", 462.6, 122.6], ["M9", 512.6, 122.6], ["M9", 562.6, 122.6], ["M9", 612.6, 122.6], ["M9", 662.6, 122.6], ["M9", 712.6, 122.6], ["M9", 762.6, 122.6], ["M9", 812.6, 122.6], ["M9", 862.6, 122.6], ["M9", 12.6, 129.6], ["M9", 62.6, 129.6], ["M9", 112.6, 129.6], ["M9", 162.6, 129.6], ["M9", 212.6, 129.6], ["M9", 262.6, 129.6], ["M9", 312.6, 129.6], ["M9", 362.6, 129.6], ["M9", 412.6, 129.6], ["M9", 462.6, 129.6], ["M9", 512.6, 129.6], ["M9", 562.6, 129.6], ["M9", 612.6, 129.6], ["M9", 662.6, 129.6], ["M9", 712.6, 129.6], ["M9", 762.6, 129.6], ["M9", 812.6, 129.6], ["M9", 862.6, 129.6], ["M9", 12.6, 134.6], ["M9", 62.6, 134.6], ["M9", 112.6, 134.6], ["M9", 162.6, 134.6], ["M9", 212.6, 134.6], ["M9", 262.6, 134.6], ["M9", 312.6, 134.6], ["M9", 362.6, 134.6], ["M9", 412.6, 134.6], ["M9", 462.6, 134.6], ["M9", 512.6, 134.6], ["M9", 562.6, 134.6], ["M9", 612.6, 134.6], ["M9", 662.6, 134.6], ["M9", 712.6, 134.6], ["M9", 762.6, 134.6], ["M9", 812.6, 134.6], ["M9", 862.6, 134.6]]
+sources.VSS = [["M9", 10.0, 24.6], ["M9", 60.0, 24.6], ["M9", 110.0, 24.6], ["M9", 160.0, 24.6], ["M9", 210.0, 24.6], ["M9", 260.0, 24.6], ["M9", 310.0, 24.6], ["M9", 360.0, 24.6], ["M9", 410.0, 24.6], ["M9", 460.0, 24.6], ["M9", 510.0, 24.6], ["M9", 560.0, 24.6], ["M9", 610.0, 24.6], ["M9", 660.0, 24.6], ["M9", 710.0, 24.6], ["M9", 760.0, 24.6], ["M9", 810.0, 24.6], ["M9", 860.0, 24.6], ["M9", 10.0, 31.6], ["M9", 60.0, 31.6], ["M9", 110.0, 31.6], ["M9", 160.0, 31.6], ["M9", 210.0, 31.6], ["M9", 260.0, 31.6], ["M9", 310.0, 31.6], ["M9", 360.0, 31.6], ["M9", 410.0, 31.6], ["M9", 460.0, 31.6], ["M9", 510.0, 31.6], ["M9", 560.0, 31.6], ["M9", 610.0, 31.6], ["M9", 660.0, 31.6], ["M9", 710.0, 31.6], ["M9", 760.0, 31.6], ["M9", 810.0, 31.6], ["M9", 860.0, 31.6], ["M9", 10.0, 38.6], ["M9", 60.0, 38.6], ["M9", 110.0, 38.6], ["M9", 160.0, 38.6], ["M9", 210.0, 38.6], ["M9", 260.0, 38.6], ["M9", 310.0, 38.6], ["M9", 360.0, 38.6], ["M9", 410.0, 38.6], ["M9", 460.0, 38.6], ["M9", 510.0, 38.6], ["M9", 560.0, 38.6], ["M9", 610.0, 38.6], ["M9", 660.0, 38.6], ["M9", 710.0, 38.6], ["M9", 760.0, 38.6], ["M9", 810.0, 38.6], ["M9", 860.0, 38.6], ["M9", 10.0, 74.6], ["M9", 60.0, 74.6], ["M9", 110.0, 74.6], ["M9", 160.0, 74.6], ["M9", 210.0, 74.6], ["M9", 260.0, 74.6], ["M9", 310.0, 74.6], ["M9", 360.0, 74.6], ["M9", 410.0, 74.6], ["M9", 460.0, 74.6], ["M9", 510.0, 74.6], ["M9", 560.0, 74.6], ["M9", 610.0, 74.6], ["M9", 660.0, 74.6], ["M9", 710.0, 74.6], ["M9", 760.0, 74.6], ["M9", 810.0, 74.6], ["M9", 860.0, 74.6], ["M9", 10.0, 81.6], ["M9", 60.0, 81.6], ["M9", 110.0, 81.6], ["M9", 160.0, 81.6], ["M9", 210.0, 81.6], ["M9", 260.0, 81.6], ["M9", 310.0, 81.6], ["M9", 360.0, 81.6], ["M9", 410.0, 81.6], ["M9", 460.0, 81.6], ["M9", 510.0, 81.6], ["M9", 560.0, 81.6], ["M9", 610.0, 81.6], ["M9", 660.0, 81.6], ["M9", 710.0, 81.6], ["M9", 760.0, 81.6], ["M9", 810.0, 81.6], ["M9", 860.0, 81.6], ["M9", 10.0, 88.6], ["M9", 60.0, 88.6], ["M9", 110.0, 88.6], ["M9", 160.0, 88.6], ["M9", 210.0, 88.6], ["M9", 260.0, 88.6], ["M9", 310.0, 88.6], ["M9", 360.0, 88.6], ["M9", 410.0, 88.6], ["M9", 460.0, 88.6], ["M9", 510.0, 88.6], ["M9", 560.0, 88.6], ["M9", 610.0, 88.6], ["M9", 660.0, 88.6], ["M9", 710.0, 88.6], ["M9", 760.0, 88.6], ["M9", 810.0, 88.6], ["M9", 860.0, 88.6], ["M9", 10.0, 122.6], ["M9", 60.0, 122.6], ["M9", 110.0, 122.6], ["M9", 160.0, 122.6], ["M9", 210.0, 122.6], ["M9", 260.0, 122.6], ["M9", 310.0, 122.6], ["M9", 360.0, 122.6], ["M9", 410.0, 122.6], ["M9", 460.0, 122.6], ["M9", 510.0, 122.6], ["M9", 560.0, 122.6], ["M9", 610.0, 122.6], ["M9", 660.0, 122.6], ["M9", 710.0, 122.6], ["M9", 760.0, 122.6], ["M9", 810.0, 122.6], ["M9", 860.0, 122.6], ["M9", 10.0, 129.6], ["M9", 60.0, 129.6], ["M9", 110.0, 129.6], ["M9", 160.0, 129.6], ["M9", 210.0, 129.6], ["M9", 260.0, 129.6], ["M9", 310.0, 129.6], ["M9", 360.0, 129.6], ["M9", 410.0, 129.6], ["M9", 460.0, 129.6], ["M9", 510.0, 129.6], ["M9", 560.0, 129.6], ["M9", 610.0, 129.6], ["M9", 660.0, 129.6], ["M9", 710.0, 129.6], ["M9", 760.0, 129.6], ["M9", 810.0, 129.6], ["M9", 860.0, 129.6], ["M9", 10.0, 134.6], ["M9", 60.0, 134.6], ["M9", 110.0, 134.6], ["M9", 160.0, 134.6], ["M9", 210.0, 134.6], ["M9", 260.0, 134.6], ["M9", 310.0, 134.6], ["M9", 360.0, 134.6], ["M9", 410.0, 134.6], ["M9", 460.0, 134.6], ["M9", 510.0, 134.6], ["M9", 560.0, 134.6], ["M9", 610.0, 134.6], ["M9", 660.0, 134.6], ["M9", 710.0, 134.6], ["M9", 760.0, 134.6], ["M9", 810.0, 134.6], ["M9", 860.0, 134.6]]
