@@ -17,7 +17,7 @@ set listed ""
 if {[file readable $pending]} {
   set file [open $pending]
   foreach line [split [read $file] "\n"] {
-    if {[lindex $line 0] eq $key} {
+    if {[regexp {^(\S+)} $line -> first] && $first eq $key} {
       regexp {([0-9][0-9,]*) router markers} $line -> listed
       set listed [string map {, ""} $listed]
     }
