@@ -26,10 +26,10 @@ name = "shift"
 sdc = ["flow/npml_lane.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; the stitch threads the top's chains through the tiles' scan inputs, which a tile reads only with scan_en high, as the tile's own equivalence shows"
 
 # both resets enter reset synchronizers on each clock that they clear
 [[crossing]]
