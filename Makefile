@@ -12,7 +12,7 @@ TILE_UNITS ?= npml_stream_reg npml_tile_schedule npml_window_writer npml_window_
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-COMMON = flow/settings.tcl flow/libraries.tcl flow/lefs.tcl flow/queries.tcl
+COMMON = flow/settings.tcl flow/liberty.tcl flow/libraries.tcl flow/lefs.tcl flow/queries.tcl
 PLACE = flow/place.tcl flow/scan_stitch.tcl $(COMMON)
 
 # the routed tile's views, which the top is built against
@@ -29,7 +29,7 @@ LANE_LAST = build/lane_route/6_final
 # tile
 synth-tile: build/synth/npml_tile/npml_tile.v
 
-build/synth/npml_tile/npml_tile.v: $(RTL) flow/npml_tile.sdc tools/synth.tcl
+build/synth/npml_tile/npml_tile.v: $(RTL) flow/npml_tile.sdc tools/synth.tcl flow/liberty.tcl
 	$(call synthesize,npml_tile,$(@D),flow/npml_tile.sdc,$(TILE_UNITS),,$(MACRO_LIB_SS))
 
 place-tile: build/tile/3_placed.def
@@ -56,7 +56,7 @@ build/eq/tile/proved: $(TILE_LAST).v $(RTL) tools/equivalence.yaml tools/equival
 # top
 synth-lane: build/synth/npml_lane/npml_lane.v
 
-build/synth/npml_lane/npml_lane.v: $(RTL) flow/npml_lane.sdc tools/synth.tcl $(TILE_VIEWS)/npml_tile_ss.lib
+build/synth/npml_lane/npml_lane.v: $(RTL) flow/npml_lane.sdc tools/synth.tcl flow/liberty.tcl $(TILE_VIEWS)/npml_tile_ss.lib
 	$(call synthesize,npml_lane,$(@D),flow/npml_lane.sdc,,npml_tile,$(MACRO_LIB_SS) $(TILE_VIEWS)/npml_tile_ss.lib)
 
 place-lane: build/lane/3_placed.def

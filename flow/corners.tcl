@@ -1,4 +1,5 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/liberty.tcl
 set corners {SS FF}
 if {[info exists ::env(CORNERS)]} {
   set corners $::env(CORNERS)
@@ -6,14 +7,10 @@ if {[info exists ::env(CORNERS)]} {
 
 # every corner in one session, for repair
 # Views are written with one corner a session, because with several the fast view gets the slow clock-to-output.
-# Two files of the RVT SIMPLE group match at FF, and the first in order is the one that the platform names.
 define_corners {*}$corners
 foreach corner $corners {
-  foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
-    }
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  foreach file [kit_liberty $platform $corner] {
+    read_liberty -corner $corner $file
   }
   if {$design eq "npml_lane"} {
     read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib

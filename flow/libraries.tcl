@@ -1,14 +1,12 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/liberty.tcl
 set corner SS
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
 
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz] 0]
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+foreach file [kit_liberty $platform $corner] {
+  read_liberty $file
 }
 
 # the macro has a typical view only

@@ -1,5 +1,5 @@
 TILE_ROUTE = build/tile_route
-ROUTE_COMMON = flow/settings.tcl flow/corners.tcl flow/npml_tile.sdc $(ROUTE_HOOKS)
+ROUTE_COMMON = flow/settings.tcl flow/liberty.tcl flow/corners.tcl flow/npml_tile.sdc $(ROUTE_HOOKS)
 PYTHON_EXE ?= python3
 
 .PHONY: cts-tile route-tile finish-tile views-tile-route

@@ -72,11 +72,9 @@ if {$lane_spef eq "none"} {
 
 # libraries of one corner
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_input read_liberty [lindex [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
-  }
-  read_input read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+source flow/liberty.tcl
+foreach file [kit_liberty $platform $corner] {
+  read_input read_liberty $file
 }
 read_input read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
