@@ -5,12 +5,9 @@ file mkdir $out
 set_thread_count $::env(THREADS)
 
 # slow corner, three threshold flavours
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+source flow/liberty.tcl
+foreach file [kit_liberty $::env(FLOW_HOME)/platforms/asap7 SS] {
+  read_liberty $file
 }
 
 # macros last, since the first library sets the units

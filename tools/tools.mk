@@ -42,7 +42,7 @@ endef
 # $(call prove,TOP,FOLDER,NETLIST,STAGES,BLACK_BOXES,CLOCKS)
 # The prover refuses inputs in its working folder and paths through a link, so it runs in the
 # real folder with its inputs in in/.
-CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+CELL_LIBS = $(shell tclsh flow/liberty.tcl $(FLOW_HOME)/platforms/asap7 SS)
 define prove
 rm -rf $(2)
 mkdir -p $(2)/in
