@@ -39,7 +39,7 @@ set clock_pins_at 0.92
 set rail_width 0.018
 set tile_m5_width 0.12
 set tile_m5_spacing 0.072
-set tile_m5_pitch 5.4
+set tile_m5_pitch 2.7
 set tile_m5_offset 1.08
 set tile_m6_width 0.288
 set tile_m6_spacing 0.096
@@ -48,6 +48,7 @@ set tile_m6_offset 2.16
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DHL* DLL*}
 set tile_row_y 0.0
 set grid_step 2.16
+set tile_m6_north_offset 135.312
 set lane_m5_width 0.12
 set lane_m5_spacing 0.072
 set lane_m5_pitch 5.4

@@ -10,6 +10,9 @@ add_pdn_stripe -grid tile -layer M5 -width $tile_m5_width -spacing $tile_m5_spac
   -pitch $tile_m5_pitch -offset $tile_m5_offset
 add_pdn_stripe -grid tile -layer M6 -width $tile_m6_width -spacing $tile_m6_spacing \
   -pitch $tile_m6_pitch -offset $tile_m6_offset
+# one more pair on the north edge row, whose rails lie past the last strap of the pitch
+add_pdn_stripe -grid tile -layer M6 -width $tile_m6_width -spacing $tile_m6_spacing \
+  -pitch $tile_m6_pitch -offset $tile_m6_north_offset -number_of_straps 1
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}

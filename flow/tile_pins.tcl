@@ -40,12 +40,15 @@ foreach name $west {
 }
 
 # north pins, each group under the band position of its macro or unit
-# M5 tracks under the supply straps are skipped
+# M5 tracks under the supply straps, and one track either side, are skipped, so that the
+# straps reach the top row's rail
 proc under_strap {x} {
-  global tile_m5_width tile_m5_spacing tile_m5_pitch tile_m5_offset pin_width
+  global tile_m5_width tile_m5_spacing tile_m5_pitch tile_m5_offset core_margin pin_width track_pitch
   set pair [expr {2 * $tile_m5_width + $tile_m5_spacing}]
-  set from [expr {fmod($x - $tile_m5_offset + $tile_m5_pitch, $tile_m5_pitch)}]
-  return [expr {$from > $tile_m5_pitch - $pin_width - 0.024 || $from < $pair + $pin_width / 2 + 0.024}]
+  set first [expr {$core_margin + $tile_m5_offset - $tile_m5_width / 2}]
+  set from [expr {fmod($x - $first + 100 * $tile_m5_pitch, $tile_m5_pitch)}]
+  set clear [expr {2.5 * $track_pitch + $pin_width / 2}]
+  return [expr {$from < $pair + $clear || $from > $tile_m5_pitch - $clear}]
 }
 
 proc place_north {names start} {
