@@ -119,7 +119,7 @@ $(TILE_ROUTE)/6_final.odb $(TILE_ROUTE)/6_final.v: $(TILE_ROUTE)/6_final.def ;
 # the router's own checker must leave no marker that signoff/pending doesn't list; a marker
 # under a key without a listing must fail
 route-clean-tile: $(TILE_ROUTE)/6_final.def
-	tclsh scripts/router_markers.tcl $(TILE_ROUTE)/reports/5_2_route_drc.rpt npml_tile_router_markers signoff/pending
+	tclsh scripts/router_markers.tcl $(TILE_ROUTE)/reports/5_3_eco_drc.rpt npml_tile_router_markers signoff/pending
 
 route-clean-lane: $(LANE_ROUTE)/6_final.def
 	tclsh scripts/router_markers.tcl $(LANE_ROUTE)/reports/5_2_route_drc.rpt npml_lane_router_markers signoff/pending

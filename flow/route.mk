@@ -20,7 +20,14 @@ $(TILE_ROUTE)/4_cts.odb: $(TILE_ROUTE)/3_placed.odb flow/tile_cts.tcl $(ROUTE_CO
 $(TILE_ROUTE)/5_2_route.odb: $(TILE_ROUTE)/4_cts.odb flow/tile_route.tcl $(ROUTE_COMMON)
 	$(call layout,flow/tile_route.tcl,$(TILE_ROUTE)/5_route.log,ROUTE_HOOKS=$(ROUTE_HOOKS))
 
-$(TILE_ROUTE)/6_final.def: $(TILE_ROUTE)/5_2_route.odb flow/tile_finish.tcl $(ROUTE_COMMON)
+# last misses mended on the routed tile, timed on its extracted wires
+$(TILE_ROUTE)/5_2_route.spef: $(TILE_ROUTE)/5_2_route.odb flow/tile_extract.tcl
+	$(call layout,flow/tile_extract.tcl,$(TILE_ROUTE)/5_2_extract.log)
+
+$(TILE_ROUTE)/5_3_eco.odb: $(TILE_ROUTE)/5_2_route.spef flow/tile_eco.tcl $(ROUTE_COMMON)
+	$(call layout,flow/tile_eco.tcl,$(TILE_ROUTE)/5_3_eco.log,ROUTE_HOOKS=$(ROUTE_HOOKS))
+
+$(TILE_ROUTE)/6_final.def: $(TILE_ROUTE)/5_3_eco.odb flow/tile_finish.tcl $(ROUTE_COMMON)
 	$(call layout,flow/tile_finish.tcl,$(TILE_ROUTE)/6_finish.log,ROUTE_HOOKS=$(ROUTE_HOOKS))
 
 $(TILE_ROUTE)/6_final.gds: $(TILE_ROUTE)/6_final.def flow/merge_gds.py

@@ -17,6 +17,8 @@ set spine_layers M6-M7
 set spine_height 2.16
 
 # routing
+set eco_setup_margin 5
+set eco_hold_margin 3
 set tile_signal_layers M2-M6
 set lane_signal_layers M2-M7
 set pin_layer_horizontal M4

@@ -3,7 +3,7 @@ source flow/settings.tcl
 source flow/corners.tcl
 set reports build/tile_route/reports
 
-read_db build/tile_route/5_2_route.odb
+read_db build/tile_route/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc flow/npml_tile.sdc
 set_propagated_clock [all_clocks]

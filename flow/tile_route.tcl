@@ -11,7 +11,8 @@ source $platform/setRC.tcl
 set_dont_use $layout_dont_use
 
 # global route
-# Clock trunks stay on M4 to M6, as priced when the tree was built. Any overflow stops the run here.
+# Clock trunks stay on M4 to M6, as priced when the tree was built.
+file delete $reports/5_1_congestion.rpt $reports/5_1_congestion_repaired.rpt
 set_routing_layers -signal $tile_signal_layers -clock M4-M6
 set_global_routing_layer_adjustment $tile_signal_layers 0.25
 global_route -verbose -congestion_report_file $reports/5_1_congestion.rpt
@@ -19,6 +20,11 @@ estimate_parasitics -global_routing
 report_stage $reports/5_1_global
 
 # repair on the global routes
+# The first route's overflow markers go, so that the repaired route is judged on its own.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
@@ -26,6 +32,11 @@ repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $reports/5_1_congestion_repaired.rpt
 check_placement -verbose
+# any overflow left after repair stops the run
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL" && [$markers getMarkerCount] > 0} {
+  error "global route overflows in [$markers getMarkerCount] gcells, see $reports/5_1_congestion_repaired.rpt; detailed routing is not started"
+}
 
 estimate_parasitics -global_routing
 report_stage $reports/5_1_repaired
