@@ -13,7 +13,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 COMMON = flow/settings.tcl flow/liberty.tcl flow/libraries.tcl flow/lefs.tcl flow/queries.tcl
-PLACE = flow/place.tcl flow/scan_stitch.tcl $(COMMON)
+PLACE = flow/place.tcl flow/scan_stitch.tcl flow/lane_ties.tcl $(COMMON)
 
 # the routed tile's views, which the top is built against
 TILE_VIEWS = build/tile_route/views

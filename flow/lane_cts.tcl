@@ -12,10 +12,6 @@ set_dont_use $layout_dont_use
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# a buffer between every port and the logic, which the port check of sign-off asks for
-buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
-detailed_placement
-
 # spine
 # The spine is a buffered binary tree along the top of the band with one tap at each tile
 # position, so neighbouring positions share all but the last two levels and every tap sits at

@@ -18,9 +18,15 @@ write_db build/$level/2_global.odb
 source flow/scan_stitch.tcl
 write_db build/$level/2_stitched.odb
 
+# a buffer between every port and the logic, which the port check of sign-off asks for
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+
 # electrical repair and legal placement
 estimate_parasitics -placement
 repair_design
+if {$design eq "npml_lane"} {
+  source flow/lane_ties.tcl
+}
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max > build/$level/reports/legal_wns.txt

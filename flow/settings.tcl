@@ -28,6 +28,7 @@ set pin_layer_vertical M5
 set tap_distance 25
 set tile_density 0.72
 set lane_density 0.60
+set tie_share 8
 set scan_flop_pattern {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$}
 set scan_excluded {*sync_stage* *reset_stage* *reset_hold*}
 

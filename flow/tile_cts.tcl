@@ -9,10 +9,6 @@ read_sdc flow/npml_tile.sdc
 source $platform/setRC.tcl
 set_dont_use $layout_dont_use
 
-# a buffer between every port and the logic, which the port check of sign-off asks for
-buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
-detailed_placement
-
 # clock wires are priced on M5, where the trunks run, and not at the platform's 51 ohm/um
 set_wire_rc -clock -layer M5
 
