@@ -41,7 +41,11 @@ proc spine_net {name driver loads} {
   return $net
 }
 
-# tap x at each tile's clock pin
+# taps over each tile's middle
+# A tap over the tile's clock pin, near its east edge, was nearer to the window macros of the
+# next position east than their own tap was, so that a tile and its macros hung on different
+# taps. Over the middle, every cell of the band above a tile is nearest to that tile's tap, and
+# the wire to the tile's pin is the same at every position.
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "npml_tile"} {
@@ -51,7 +55,7 @@ foreach inst [$block getInsts] {
 set tiles [lsort -dictionary $tiles]
 set tap_x {}
 foreach name $tiles {
-  set box [[[$block findInst $name] findITerm clk] getBBox]
+  set box [[$block findInst $name] getBBox]
   lappend tap_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
 }
 
@@ -112,6 +116,37 @@ for {set step 0} {$step < $steps} {incr step} {
 }
 lappend spine_nets [spine_net spine_feed_net_$steps $previous [list $middle]]
 
+# macro clock gates
+# Placement pulls a gate towards its enable logic, up to 30 um from its macro at position 7,
+# and an x1 gate then breaks the slew limit at the macro's clock pin. Each gate stands beside
+# its pin, outside the macro's halo, and legalization takes it from there.
+set gate_width 2.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set macro_box [$inst getBBox]
+  foreach pin {wclk rclk} {
+    set iterm [$inst findITerm $pin]
+    set gate ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set gate [$other getInst]
+      }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "[$inst getName]/$pin is not driven by a clock gate"
+    }
+    set pin_box [$iterm getBBox]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+      set x [expr {[$macro_box xMin] - [ord::microns_to_dbu [expr {$macro_halo + $gate_width}]]}]
+    } else {
+      set x [expr {[$macro_box xMax] + [ord::microns_to_dbu $macro_halo]}]
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  }
+}
+
 # every sink of the port net moves to the tap nearest to it, each tile to its own
 set tap_nets {}
 set index 0
@@ -124,11 +159,15 @@ foreach tap $taps {
 }
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isOutputSignal]} continue
-  set x [ord::dbu_to_microns [lindex [center [$iterm getInst]] 0]]
-  set nearest 0
-  for {set index 1} {$index < [llength $tap_x]} {incr index} {
-    if {abs($x - [lindex $tap_x $index]) < abs($x - [lindex $tap_x $nearest])} {
-      set nearest $index
+  set inst [$iterm getInst]
+  set nearest [lsearch -exact $tiles [$inst getName]]
+  if {$nearest < 0} {
+    set x [ord::dbu_to_microns [lindex [center $inst] 0]]
+    set nearest 0
+    for {set index 1} {$index < [llength $tap_x]} {incr index} {
+      if {abs($x - [lindex $tap_x $index]) < abs($x - [lindex $tap_x $nearest])} {
+        set nearest $index
+      }
     }
   }
   $iterm disconnect
