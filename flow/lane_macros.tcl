@@ -72,6 +72,11 @@ if {$tile_row_y > 0} {
 }
 if {$band_y > $tile_row_y + $tile_h} {
   keep_out $row_west [expr {$tile_row_y + $tile_h}] $row_east $band_y
+  # no M6 in the gap under the macros, since a wire on its one track reaches into the tile's
+  # blockage; tile pins rise through it on M5 and the macros' lowest pins are reached on M4
+  odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M6] \
+    [ord::microns_to_dbu $row_west] [ord::microns_to_dbu [expr {$tile_row_y + $tile_h}]] \
+    [ord::microns_to_dbu $row_east] [ord::microns_to_dbu $band_y]
 }
 for {set index 0} {$index < 7} {incr index} {
   set x [expr {$west_end + $index * $tile_pitch + $tile_w}]

@@ -12,11 +12,15 @@ set_dont_use $layout_dont_use
 
 # global route
 # Tiles route on M1 to M6 under their own blockages, so over a tile only M7 is free and the
-# band carries the top's wiring east and west. Over the macros M6 is its only horizontal layer,
-# so the upper layers keep more of their tracks than the lower ones.
+# band carries the top's wiring east and west. Over the macros M6 is its only horizontal layer.
 set_routing_layers -signal $lane_signal_layers -clock M4-M7
 set_global_routing_layer_adjustment M2-M4 0.15
-set_global_routing_layer_adjustment M5-M7 0.05
+set_global_routing_layer_adjustment M5 0.05
+set_global_routing_layer_adjustment M7 0.05
+# M6 keeps every track, since over a macro it meets no pin and no cell, and one track less left
+# 18 gcells over the macros one wire over
+set_global_routing_layer_adjustment M6 0.0
+file delete $reports/5_1_congestion.rpt $reports/5_1_congestion_repaired.rpt
 global_route -verbose -congestion_report_file $reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
 report_stage $reports/5_1_global
@@ -24,6 +28,10 @@ report_stage $reports/5_1_global
 # repair on the global routes
 # Electrical repair runs only where a limit is broken. Unasked, it buffered 7,519 nets against
 # the coupling of long wires over the tiles, and the band overflowed.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
 global_route -start_incremental
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {
   repair_design
@@ -33,13 +41,12 @@ repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $reports/5_1_congestion_repaired.rpt
 check_placement -verbose
-# The report is written only where gcells overflow. A few gcells one track over, in single
-# columns over the window macros, are left to the detailed router, which sees the exact tracks.
+# A few gcells one track over, in single columns over the window macros, are left to the
+# detailed router, which sees the exact tracks. The first route's markers went before repair.
 set overflow 0
-if {[file exists $reports/5_1_congestion_repaired.rpt]} {
-  set file [open $reports/5_1_congestion_repaired.rpt]
-  set overflow [regexp -all {violation type} [read $file]]
-  close $file
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  set overflow [$markers getMarkerCount]
 }
 if {$overflow > 10} {
   error "global route overflows in $overflow gcells, see $reports/5_1_congestion_repaired.rpt; detailed routing is not started"

@@ -7,8 +7,8 @@ set tile_utilization 0.68
 set channel 9.504
 set west_end 25.92
 set east_end 54.0
-set band_depth 40.32
-set band_gap 0.0
+set band_depth 42.48
+set band_gap 0.096
 set edge_margin 2.16
 set core_margin 0.432
 set macro_halo 1.08
@@ -48,10 +48,10 @@ set tile_m6_width 0.288
 set tile_m6_spacing 0.096
 set tile_m6_pitch 8.64
 set tile_m6_offset 2.16
+set tile_m6_north_offset 135.312
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DHL* DLL*}
 set tile_row_y 0.0
 set grid_step 2.16
-set tile_m6_north_offset 135.312
 set lane_m5_width 0.12
 set lane_m5_spacing 0.072
 set lane_m5_pitch 5.4
@@ -60,12 +60,11 @@ set lane_m6_spacing 0.096
 set lane_m6_pitch 8.64
 set lane_m7_width 0.544
 set lane_m7_spacing 0.256
-set lane_m7_pitch 21.6
-set lane_m8_width 1.6
+set lane_m7_pitch 10.8
+set lane_band_m7_pitch 4.18
+set lane_m8_width 2.0
 set lane_m8_spacing 1.0
-set lane_m8_pitch 43.2
-set lane_m9_width 1.6
 set lane_m9_spacing 1.0
-set lane_m9_pitch 50.0
+set lane_m9_straps_per_tile 18
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
