@@ -32,6 +32,7 @@ route-lane      lane   14723a3, work tree  routed     +90.9     0    +11.6  3   
 route-lane-gap  lane   4fc8fb4, work tree  global     -6.3      -7   +11.4  39        n/a    n/a                   n/a
 signoff-1       tile   4fc8fb4             sign-off   +15.0     0    +10.4  0         0      8,963, 71%            64,160
 signoff-1       lane   4fc8fb4             sign-off   +100.7    0    +11.5  3         64     120,176, 75%          54,027
+mutants         lane   406a17f, work tree  RTL        n/a       n/a  n/a    n/a       n/a    n/a                   n/a
 ==============  =====  ==================  =========  ========  ===  =====  ========  =====  ====================  ======
 
 The first 8-engine synthesis of the top stopped on the feeder and was run
@@ -50,6 +51,8 @@ cells of the top leave out its tiles and macros. The records:
   faults met on the way, flat timing and the scan shift.
 - ``signoff-1.rst``: the first whole sign-off runs of both levels, flat
   timing on their parasitics, and the ``route-lane-gap`` try.
+- ``mutants-survivors.rst``: run ``mutants``, the seven survivors of the
+  top's mutant check, answered by unit proofs and bound bench checks.
 
 ``npml_tile_placed.png`` and ``npml_lane_placed.png`` show the placed
 levels of ``place-8e``, ``npml_tile_routed.png`` the tile of ``route-tile`` and

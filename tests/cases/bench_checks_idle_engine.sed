@@ -1,0 +1,1 @@
+s/(running || block_start\[engine\])/block_start[engine]/

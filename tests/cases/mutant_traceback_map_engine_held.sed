@@ -1,0 +1,1 @@
+/^      map_engine <= row_engine;$/d
