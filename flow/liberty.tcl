@@ -1,5 +1,5 @@
 # kit Liberty files by group, named by date stamp
-# At FF the RVT SIMPLE group has a second, newer file; 211120 is the one that the platform names.
+# At FF the RVT SIMPLE file of 211120 is a link to one of 250407; the list names it once.
 set liberty_stamps {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 
 proc kit_liberty {platform corner} {
