@@ -102,6 +102,11 @@ checks: check-floorplan $(TILE_VIEWS)/npml_tile.lef
 	tclsh scripts/slvt_share.tcl $(TILE_LAST).def $(LANE_LAST).def
 	tclsh scripts/hold_area.tcl $(TILE_LAST).def $(LANE_LAST).def
 	tclsh scripts/pin_alignment.tcl $(TILE_VIEWS)/npml_tile.lef
+	python3 scripts/bumps.py $(LANE_LAST).def signoff/npml_lane.toml $(TILE_VIEWS)/npml_tile.lef --check
+	sed 's/\["M9", \([0-9.]*\), /["M9", 1\1, /' signoff/npml_lane.toml > build/lane_route/bumps_moved.toml
+	if python3 scripts/bumps.py $(LANE_LAST).def build/lane_route/bumps_moved.toml $(TILE_VIEWS)/npml_tile.lef --check \
+	  > /dev/null 2>&1; then echo "bump check passed a moved bump"; exit 1; fi
+	echo "bump check fails on a moved bump, as it must"
 
 # placement pictures for the documents
 pictures: $(TILE_LAST).def $(LANE_LAST).def
@@ -113,6 +118,8 @@ ci-flow: check-stage route-clean-tile route-clean-lane early-tile early-lane che
 	@echo "flow checks passed"
 
 include flow/route.mk
+include flow/views.mk
+include scripts/mutants.mk
 
 $(TILE_ROUTE)/6_final.odb $(TILE_ROUTE)/6_final.v: $(TILE_ROUTE)/6_final.def ;
 
@@ -170,7 +177,7 @@ signoff: finish-tile views-tile-route finish-lane views-lane
 	  tail -1 build/signoff/$$level.log; \
 	  tail -1 build/signoff/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
 	done; \
-	for check in four-state scan-shift flat-timing checks macro-power; do \
+	for check in four-state scan-shift flat-timing checks macro-power views-check mutant-proofs bench-checks; do \
 	  $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
 	  tail -1 build/signoff/$$check.log; \
 	done; \
@@ -178,7 +185,7 @@ signoff: finish-tile views-tile-route finish-lane views-lane
 	echo "signed off at both levels, own checks passed"
 
 # hand-off views of both levels
-views: finish-tile views-tile-route finish-lane views-lane
+views: finish-tile views-tile-route finish-lane views-lane views-sdc
 
 # no macro counts with less than 2 mW in the top's sign-off power; fails on a low table
 macro-power:

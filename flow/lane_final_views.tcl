@@ -15,6 +15,15 @@ set_propagated_clock [all_clocks]
 read_spef build/lane_route/6_final.spef
 
 write_timing_model -library_name $name $views/$name.lib
+
+# arcs through the macros rest on their typical-only Liberty, so the model is marked an estimate
+set file [open $views/$name.lib]
+set model [read $file]
+close $file
+set file [open $views/$name.lib w]
+puts $file "/* estimate: arcs through fakeregfile_128x64 rest on its typical-only Liberty, derated at $corner */"
+puts -nonewline $file $model
+close $file
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/npml_lane.lef
 }
