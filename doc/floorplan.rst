@@ -79,22 +79,32 @@ feedthrough edge. The height was chosen with the strip below. A taller tile
 gives a strip shorter than 5:1, and a shorter one crowds the west and east
 edges, which carry 449 pins each.
 
+The outline is 12,874.3 um2. The specification's goal for the tile's die area,
+at most 12,900 um2, is this outline rounded up to the next 100 um2. One more
+step of the width grid (0.432 um, 59 um2) or of the height grid (2.16 um,
+204 um2) breaks it, so the goal holds the tile at the size derived here.
+
 Strip
 -----
 
-The strip is 903.312 x 177.12 um, 5.10:1 (run ``place-8e``).
+The strip is 903.312 x 179.28 um = 161,946 um2, 5.04:1 (run
+``route-lane-3``). Its width is the west end, eight tiles, seven channels and
+the east end, 25.92 + 8 x 94.608 + 7 x 9.504 + 54.0 = 903.312 um. Its height
+is the tile, the gap and the band, 136.08 + 0.096 + 42.48 = 178.656 um,
+rounded up to the 2.16 um grid of the rows.
 
 ==============  =================  ==================================================
 Region          Size (um)          Content
 ==============  =================  ==================================================
-West end        25.92 x 177.12     input stage, feeder, core reset synchronizer;
+West end        25.92 x 179.28     input stage, feeder, core reset synchronizer;
                                    ``clk``, ``rst_n``, samples and scan inputs
 Tile row        8 x 94.608 wide,   ``u_tile0`` (west) to ``u_tile7``, all R0,
                 136.08 high        from y = 0
 Channels        7 x 9.504          stream, scan and supply only
-North band      41.04 deep, from   four macros per position, the traceback, the
-                y = 136.08         decision bus and tap return stages, the spine
-East end        54.0 x 177.12      output stage, adaptation, control and the
+North band      43.2 deep, from    four macros per position, the traceback, the
+                y = 136.08, gap    decision bus and tap return stages, the spine
+                included
+East end        54.0 x 179.28      output stage, adaptation, control and the
                                    ``pclk`` domain; decisions, APB and scan outputs
 ==============  =================  ==================================================
 
@@ -105,13 +115,36 @@ below and between the tiles and the band. The placed top logic is 425 um2 in
 the west end, 6,306 um2 in the band and 1,037 um2 in the east end (run
 ``place-8e``), well inside each region.
 
+The specification's goal for the strip's die area, at most 163,000 um2, was
+set at RTL freeze on the strip of that time, 903.312 x 177.12 um =
+159,995 um2, with about 2% left for the depth of the band. At this width the
+goal allows a height of at most 180.45 um. The band has since grown by one
+grid step, so the next step (181.44 um) would break the goal.
+
 North band
 ----------
 
-The band is 41.04 um deep: the macros stand 33.6 um tall on the tile's north
-edge, then 7.44 um of rows that hold the clock spine, its taps and the band's
-horizontal wiring. The macros stand so that their M4 supply pins cross the band's
-M5 straps, and M6 straps carry the supply up to M7.
+The band is 43.2 um deep, from the tile's north edge at y = 136.08 um to the
+die edge. The macros stand 0.096 um above the tile and are 33.6 um tall, and
+the 9.504 um of rows above them hold the clock spine, its taps and the band's
+east-west wiring. The flow sets the band to 42.48 um above the gap and rounds
+the die height up to the 2.16 um grid.
+
+The depth is set by the top's global route. Over a macro M6 is the only
+horizontal layer, so the band's east-west wiring crowds into M6 over the
+macros and into the rows above them. With a band of 40.32 um (die height
+177.12 um) the global route overflowed over the last macro of position 7 and
+over the window macros, in 18 gcells one track over after repair and in 20 to
+947 gcells in the earlier tries. Two more rows (2.16 um), and M6 at its full
+capacity in the global router, gave 0 overflowing gcells and 0 router
+violations (run ``route-lane-3``).
+
+The gap of 0.096 um is two M4 tracks. It keeps the M4 wire to each macro's
+lowest pin clear of the tile's blockage. With the macros standing on the
+tile's edge, those pins gave 33 M4 spacing markers and 14 bent M4 wires (run
+``signoff-1``). The gap holds one M6 track, and a wire on it reaches into the
+tile's blockage, so a routing obstruction keeps M6 out of the gap. The tile's
+north pins rise through it on M5.
 
 Each position holds two pairs of macros. The macro's pins all lie on one long
 edge, so each pair is placed MY and R0 with the pin edges facing across a
@@ -147,11 +180,11 @@ Level  Edge   Pins  Layer  Tracks on edge   Placement
 Tile   west   449   M4     2,745            every 6th track, scan pins spread
                                             among the stream pins
 Tile   east   449   M4     2,745            on the partner's track
-Tile   north  455   M5     1,971            every 2nd track, tracks under the
-                                            M5 straps skipped
-Lane   west   396   M4     3,600            every 9th track, ``clk`` at the
+Tile   north  455   M5     1,971            every 2nd track, 2.5 tracks clear
+                                            of every M5 supply pair
+Lane   west   396   M4     3,645            every 9th track, ``clk`` at the
                                             spine's height
-Lane   east   190   M4     3,600            every 18th track
+Lane   east   190   M4     3,645            every 19th track
 =====  =====  ====  =====  ===============  =====================================
 
 The long edges of the strip carry no signal pins.
@@ -159,7 +192,7 @@ The long edges of the strip carry no signal pins.
 Clocking
 --------
 
-``clk`` enters the west edge at y = 173.868 um and runs east on a spine
+``clk`` enters the west edge at y = 176.028 um and runs east on a spine
 along the top of the band, in the rows above the macros. The spine is a
 buffered binary tree with one tap at each tile position, right above the
 tile's ``clk`` pin at 0.92 of the tile width. A feed of three repeaters takes
@@ -235,29 +268,132 @@ and fast corners, so they are estimates.
 Supply
 ------
 
-The static drop of 3% is shared as 0.5% inside the tile and 2.5% at the top,
-since the two add.
+The static drop of 3% a rail is shared as 0.5% inside the tile and 2.5% at
+the top, since the two add. At 0.63 V the shares are 3.15 mV and 15.75 mV.
+Each grid is sized from the current that it carries, taken at 0.63 V. Sign-off
+solves the grids at the 0.7 V of the typical corner and states the drop as a
+share of 0.7 V, so it sees about a tenth less current than is assumed here.
 
-=====  ====================================  ==============================================
-Layer  Tile                                  Top
-=====  ====================================  ==============================================
-M1-M2  rails, 0.018 um                       rails, 0.018 um
-M5     0.12 um pairs, 5.4 um pitch           the same, and 2.7 um pitch over the macros
-M6     0.288 um pairs, 8.64 um pitch, pins   0.288 um pairs, 8.64 um pitch
-M7                                           0.544 um pairs, 21.6 um pitch
-M8                                           1.6 um pairs, 43.2 um pitch
-M9                                           1.6 um pairs, 50 um pitch
-=====  ====================================  ==============================================
+=====  ===========================================  ===========================================
+Layer  Tile                                         Top
+=====  ===========================================  ===========================================
+M1-M2  rails, 0.018 um                              rails, 0.018 um
+M5     0.12 um pairs, 2.7 um pitch                  0.12 um pairs, 5.4 um pitch in the rows,
+                                                    2.7 um pitch over each macro in line
+                                                    with the tile's pairs
+M6     0.288 um pairs, 8.64 um pitch, and one       0.288 um pairs, 8.64 um pitch in the rows
+       more pair on the north edge row (pins,       and over each macro
+       17 a rail)
+M7                                                  0.544 um pairs, 10.8 um pitch with one
+                                                    pair over each tile's middle, 4.18 um
+                                                    pitch over each macro
+M8                                                  2.0 um straps, 1.0 um apart, 8.64 um pitch
+                                                    over the tile's M6 pin pairs, the first
+                                                    pair narrower
+M9                                                  1.888 um straps, 5.784 um pitch (18 a tile
+                                                    pitch), VDD over each tile's middle
+=====  ===========================================  ===========================================
 
-The top reaches each tile's M6 pins from M7. Bumps on M9 form a regular
-pattern of 50 um on each rail, VSS at x = 10.0 + 50 k um and VDD at
-x = 12.6 + 50 k um for k = 0 to 17, in rows at y = 31.6, 81.6 and 129.6 um.
-Sign-off takes each bump as three points along its strap, for a 16 um pad.
-The M9 straps end at the last M8 strap, at y = 137.3 um, so the band above it
-has neither M8 nor M9, and its macros draw over M7. The first sign-off read a
-drop of 15.5% on VDD and 25.6% on VSS there (run ``signoff-1``), far over the
-2.5% share, so the band needs its own M8 straps and a row of bumps.
+Tile grid
+~~~~~~~~~
 
-Sign-off takes each macro's power from its Liberty and the workload. The least
-of the 32 macros counts with 2.544 mW (run ``signoff-1``), above the 2 mW that
-the grid must carry.
+The tile draws 41.1 mW (run ``signoff-1``), about 65 mA a rail, which enters
+over the 17 M6 pin shapes of each rail, about 3.8 mA a pin. Each M5 strap
+collects the current of a column 2.7 um wide between two M6 straps 8.64 um
+apart, about 0.12 mA, so it carries 0.06 mA each way over 4.32 um of 0.12 um
+wire (17 ohm). Evenly loaded, that is a drop of 0.06 mA x 17 ohm / 2 = 0.5 mV,
+well inside the 3.15 mV share, and the 2.7 um pitch keeps every cell within
+1.35 um of an M5 strap.
+
+The first sign-off of the tile had M5 pairs at 5.4 um and read 0.52% on VDD
+and 0.89% on VSS (run ``signoff-1``). Both hot spots were local, a clock
+buffer near the south edge and a register on the north edge row, 3.8 um past
+the last M6 strap of the pitch, where north pins cut M5 straps short of the
+top rail. The extra M6 pair covers the north edge row, and the north pins keep
+2.5 tracks clear of every M5 pair, so that every strap reaches the top rail.
+
+Top grid
+~~~~~~~~
+
+The top's grid carries 451 mW (run ``signoff-1``), about 716 mA a rail:
+
+- the eight tiles, 8 x 65 mA = 522 mA,
+- the 32 macros, about 4 mA each and 141 mA in all,
+- the rest of the top's logic, about 52 mA.
+
+Sign-off takes each macro's power from its Liberty and the workload. The
+least of the 32 macros counts with 2.544 mW (run ``signoff-1``), above the
+2 mW that the grid must carry.
+
+Over the tile row the tile's M6 pin pairs set the grid. The M8 straps run over
+them at the same pitch, with the gap between the two straps centred between
+the VSS and the VDD pin, so that each pin reaches its M8 strap through a short
+piece of an M7 strap. The first pair would reach below the die and is laid
+narrower. The M7 pairs stand at 10.8 um with one pair over each tile's middle,
+so every tile position sees the same M7 crossings, about nine on each pin. The
+M9 pitch is the tile pitch (104.112 um) divided by 18, so every tile position
+also sees the same M9 straps, and a VDD strap stands over each tile's middle.
+
+The macros stand so that their M4 supply pins cross M5 straps. Each macro has
+its own grid inside its halo, with M5 in line with the tile's M5 pairs, M6,
+and M7 at 4.18 um (two pairs on the 8.36 um macro) up to M8. Its M5 straps
+continue the tile's, which the tile's north pins keep clear of, so that no pin
+rises into the end of a strap. Because each macro grid stays inside its
+macro, no crossing with the rows' straps gets two via arrays. M8 and M9 cover
+the band as well as the tile row.
+
+The bumps form a checkerboard on M9. There are eight rows at an eighth of the
+die height (22.41 um), VDD and VSS rows alternating, so each rail has a row
+every 44.82 um. In a row there is one bump every six M9 pitches (34.704 um),
+which is three bumps a tile pitch, with the VDD bumps over the tiles' middles
+and the VSS bumps half a bump pitch off. Each 16 um pad covers three straps of
+its own rail and is given to sign-off as nine points, on those three straps at
+its centre row and 6 um above and below. ``scripts/bumps.py`` writes the
+pattern into ``[power]`` of ``signoff/npml_lane.toml`` from the final DEF, and
+``make checks`` runs it with ``--check`` to hold the configuration to the DEF.
+
+The pattern and the M9 width follow from an estimate of the drop on M9, which
+carries the current from the bump rows along the strip's height:
+
+- VDD has 100 bumps and VSS 104, so a bump supplies about 7 mA.
+- Between two rows of one rail an M9 strap runs at most 22.4 um from a bump.
+  The longest run is at the south edge, where the lowest VSS row, at
+  y = 33.6 um, feeds the tile's VSS pins down to y = 2.16 um over 31.5 um.
+- That run carries the four lowest VSS pins over a third of the tile's width,
+  4 x 3.8 mA / 3 = 5.1 mA. At about 0.4 ohm a square, as sign-off takes M9,
+  the three 1.888 um straps under the pad have 0.071 ohm/um together. Summed
+  over the stretches between the pins, the drop at the farthest pin is 6.7 mV.
+
+That is 43% of the 15.75 mV share, on the three straps under the pad alone.
+The M8 straps share the current among all six straps of a rail within the
+bump pitch, and M8, M7 and the vias add little, because M8 lies directly over
+the pins. This is an estimate made before sign-off, and sign-off is the
+measure.
+
+Measured drop
+~~~~~~~~~~~~~
+
+=====  ====  ==================  ==================  ====================
+Level  Rail  Before (signoff-1)  Now                 Run
+=====  ====  ==================  ==================  ====================
+Tile   VDD   0.52%, 3.65 mV      0.288%, 2.02 mV     ``signoff-tile-2``
+Tile   VSS   0.89%, 6.21 mV      0.283%, 1.98 mV     ``signoff-tile-2``
+Top    VDD   15.5%               0.906%, 6.34 mV     ``signoff-lane-2``
+Top    VSS   25.6%               0.832%, 5.82 mV     ``signoff-lane-2``
+=====  ====  ==================  ==================  ====================
+
+The tile's worst VDD point is a clock buffer at (86.6, 125.6) um, and 2.02 mV
+is 0.32% of 0.63 V. At ``signoff-1`` the top's grid had no M8 or M9 over the
+band, so the band's macros drew their current over M7 alone. A trial of the
+same grid style on the earlier layout, before the band grew, read 0.86% on
+VDD and 0.75% on VSS.
+
+The top's worst points in ``signoff-lane-2`` lie in the band, on VDD at a
+clock tap buffer at (799.5, 170.9) um and on VSS at a buffer at
+(197.8, 153.9) um. Note that this run counts each tile with no power, because
+the tile's timing model carries none and no sign-off run of the tile with a
+power figure was at hand. It drew 122 mW (32.9 mW of top cells and 89.1 mW of
+macros) instead of 451 mW, so the tiles' 522 mA a rail were left out. The
+figures above therefore hold for the band and the ends, and the drop over the
+tile row, where the estimate puts the longest run, is not yet confirmed with
+the tiles' current.
