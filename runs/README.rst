@@ -33,6 +33,16 @@ route-lane-gap  lane   4fc8fb4, work tree  global     -6.3      -7   +11.4  39  
 signoff-1       tile   4fc8fb4             sign-off   +15.0     0    +10.4  0         0      8,963, 71%            64,160
 signoff-1       lane   4fc8fb4             sign-off   +100.7    0    +11.5  3         64     120,176, 75%          54,027
 mutants         lane   406a17f, work tree  RTL        n/a       n/a  n/a    n/a       n/a    n/a                   n/a
+route-tile-2    tile   bc33f45             routed     +8.5      0    +3.5   0         0      8,962, 70%            64,032
+route-lane-3a   lane   before e2abf8c      global     +27.5     0    +12.0  597       n/a    n/a                   n/a
+route-lane-3b   lane   before e2abf8c      global     +15.7     0    -7.7   709       n/a    n/a                   n/a
+route-lane-3c   lane   before e2abf8c      global     +33.8     0    +7.2   169       n/a    n/a                   n/a
+route-lane-3d   lane   before e2abf8c      failed     n/a       n/a  n/a    n/a       n/a    n/a                   n/a
+route-lane-3e   lane   before e2abf8c      routed     +34.5     0    +0.6   0         298    n/a                   n/a
+route-lane-3f   lane   before e2abf8c      global     +42.9     0    +9.7   18        n/a    n/a                   n/a
+route-lane-3    lane   e2abf8c             routed     +101.4    0    +12.2  0         0      119,989, 74%          54,642
+signoff-tile-2  tile   bc33f45             sign-off   +9.8      0    +6.9   0         0      8,962, 70%            64,032
+signoff-lane-2  lane   e2abf8c             sign-off   +110.7    0    +12.5  0         0      119,989, 74%          54,642
 ==============  =====  ==================  =========  ========  ===  =====  ========  =====  ====================  ======
 
 The first 8-engine synthesis of the top stopped on the feeder and was run
@@ -53,6 +63,11 @@ cells of the top leave out its tiles and macros. The records:
   timing on their parasitics, and the ``route-lane-gap`` try.
 - ``mutants-survivors.rst``: run ``mutants``, the seven survivors of the
   top's mutant check, answered by unit proofs and bound bench checks.
+- ``route-tile-2.rst``: the tile's grid derived from its current, its ECO
+  stage, and the partial sign-off ``signoff-tile-2``.
+- ``route-lane-3.rst``: the top's grid, band and spine taps, the six tries
+  ``route-lane-3a`` to ``route-lane-3f``, the partial sign-off
+  ``signoff-lane-2`` and flat timing ``flat-2``.
 
 ``npml_tile_placed.png`` and ``npml_lane_placed.png`` show the placed
 levels of ``place-8e``, ``npml_tile_routed.png`` the tile of ``route-tile`` and

@@ -23,8 +23,9 @@ Try    Change                                       Result                      
 3      taps over each tile's middle, nearest tap    20 gcells over, 169 after repair    the band over the last macro of position
                                                                                         7 and the window macros is short of
                                                                                         horizontal tracks
-4      the east-end units held in the east end      20,945 gcells over at tile 7's      their nets to the band all crossed tile
-       by a region                                  east edge                           7's edge; taken back
+4      the east-end units held in the east end      global route failed (GRT-0116),     their nets to the band all crossed tile
+       by a region                                  20,945 tracks over at tile 7's      7's edge; taken back
+                                                    east edge
 5      band 2.16 um deeper                          0 over; 298 router violations       M6 wires on the one track of the 0.096 um
                                                                                         gap under the macros met the tile's
                                                                                         blockage, and tile pins rose into the
