@@ -15,8 +15,14 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list "Layers/$layer" false]
 }
 }
-# at the top the tiles' pins and obstructions would hide the floorplan
+# at the top the tiles' pins and obstructions would hide the floorplan, and the M8 and M9
+# supply mesh the band
 if {$level eq "lane"} {
+  if {$stage eq "routed"} {
+    foreach layer {M8 M9 V7 V8} {
+      lappend options -display_option [list "Layers/$layer" false]
+    }
+  }
   lappend options -display_option [list "Misc/Instances/Pins" false]
   lappend options -display_option [list "Misc/Instances/Blockages" false]
 }
