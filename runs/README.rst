@@ -33,6 +33,7 @@ route-lane-gap  lane   4fc8fb4, work tree  global     -6.3      -7   +11.4  39  
 signoff-1       tile   4fc8fb4             sign-off   +15.0     0    +10.4  0         0      8,963, 71%            64,160
 signoff-1       lane   4fc8fb4             sign-off   +100.7    0    +11.5  3         64     120,176, 75%          54,027
 mutants         lane   406a17f, work tree  RTL        n/a       n/a  n/a    n/a       n/a    n/a                   n/a
+eq-hold         lane   406a17f, work tree  sign-off   n/a       n/a  n/a    n/a       n/a    n/a                   n/a
 route-tile-2    tile   bc33f45             routed     +8.5      0    +3.5   0         0      8,962, 70%            64,032
 route-lane-3a   lane   before e2abf8c      global     +27.5     0    +12.0  597       n/a    n/a                   n/a
 route-lane-3b   lane   before e2abf8c      global     +15.7     0    -7.7   709       n/a    n/a                   n/a
@@ -63,6 +64,7 @@ cells of the top leave out its tiles and macros. The records:
   timing on their parasitics, and the ``route-lane-gap`` try.
 - ``mutants-survivors.rst``: run ``mutants``, the seven survivors of the
   top's mutant check, answered by unit proofs and bound bench checks.
+- ``eq-hold.rst``: the top's equivalence with the tiles' scan inputs held.
 - ``route-tile-2.rst``: the tile's grid derived from its current, its ECO
   stage, and the partial sign-off ``signoff-tile-2``.
 - ``route-lane-3.rst``: the top's grid, band and spine taps, the six tries
