@@ -1,71 +1,313 @@
 Integration notes
 =================
 
-``npml_lane`` is delivered as a hardened block for chip integration, one
-instance per receive lane. It lies in the strip between the two neighbouring
-lanes, with its die-edge short edge towards the lane's FFE and its core short
-edge towards the lane's PCS. The long edges carry no signal pins, so
-neighbouring lanes can abut it.
+``npml_lane`` is the noise-predictive maximum-likelihood detector of one 112G
+PAM4 receive lane, delivered as a hardened block with one instance per lane.
+It is a strip that lies between the two neighbouring lanes, with its die-edge
+short edge towards the lane's FFE and its core short edge towards the lane's
+PCS. Eight copies of the hardened tile ``npml_tile`` (94.608 x 136.08 um) sit
+in one row inside it, under a band of 32 SRAM macros. The tile comes inside
+the top's views, and the chip places only ``npml_lane``.
 
-Hand-off views
---------------
+The block is not signed off until the release sign-off passes at both levels,
+and the README gives its outcome. Measured figures name the run in ``runs/``
+that they come from.
 
-=========  =================================================  ====================================
-View       Content                                            File under ``build/``
-=========  =================================================  ====================================
-GDS        top and tile layout, merged with the kit's cells   ``lane_route/6_final.gds``,
-                                                              ``tile_route/6_final.gds``
-Netlist    routed Verilog of the top and of the tile          ``lane_route/6_final.v``,
-                                                              ``tile_route/6_final.v``
-LEF        abstract of the top for the chip, and of the tile  ``lane_route/views/npml_lane.lef``,
-                                                              ``tile_route/views/npml_tile.lef``
-Liberty    timing models at SS, TT and FF of both levels      ``lane_route/views/npml_lane_*.lib``,
-                                                              ``tile_route/views/npml_tile_*.lib``
-SPEF       extracted parasitics of each level                 ``lane_route/6_final.spef``,
-                                                              ``tile_route/6_final.spef``
-SDC        constraints of each level, modes ``func`` and      ``flow/npml_lane.sdc``,
-           ``shift`` by ``SIGNOFF_MODE``                      ``flow/npml_tile.sdc``
-=========  =================================================  ====================================
+Outline
+-------
 
-``make views`` builds them from the committed files. Each Liberty view is
-written in a session with its corner alone and without a driving cell on the
-inputs. Views that rest on the SRAM macro's typical-only Liberty are estimates
-at the slow and fast corners. The SRAM macro has no layout in the kit, so the
-GDS holds none for its 32 instances, and the top's layout was made against a
-copy of its abstract whose supply rails clear the pins (see the floorplan's
-Layout views).
+==============================  ==================================================
+Item                            Value
+==============================  ==================================================
+Outline                         903.312 x 179.28 um, 161,946 um2 (5.04:1)
+Orientation                     R0, die-edge end (west) towards the FFE, core end
+                                (east) towards the PCS
+Long edges (north, south)       no signal pins, abut the neighbouring lanes
+Layers used                     M2 to M7 for signals, M1 to M9 for the supply grid
+Blockage in the abstract        M1 to M9 over the whole outline
+==============================  ==================================================
 
-Connection
-----------
+No chip wire may cross the block, since its abstract blocks all metals
+(run ``route-lane-3``, read back in run ``views-2``).
 
-- ``clk`` comes from the lane CDR. It enters beside the samples, and the
-  block's tree starts at that pin. The insertion delay from the pin to the
-  registers is budgeted at 600 ps, and the chip's tree must balance it
-  against the FFE's launch and the PCS's capture.
-- ``in_sample`` and ``in_valid`` come from the abutting FFE. The block
-  expects them 360 ps after the clock at its pin at the latest.
-- ``out_decision`` and ``out_valid`` go to the abutting PCS and are valid
-  405 ps before the next edge at the latest.
-- ``rst_n`` is the CDR's reset and ``presetn`` the control bus reset. Both are
-  asynchronous and may be asserted with their clocks stopped. Their minimum
-  lengths are given in the specification.
-- The APB port runs on ``pclk`` at up to 100 MHz, with 5 ns of budget each
-  way.
-- ``scan_en`` is held low in functional operation. In scan shift both clocks
-  run at 100 MHz. Chains 0 to 7 run on ``clk`` from the die-edge end to the
-  core end, and chain 8 on ``pclk``.
+Pins
+----
 
-Power
+All signal pins sit on M4 on the short edges, spread evenly over the 3,645
+tracks of the edge.
+
+=====  =====  ====  ==========  =========================================================
+Edge   Layer  Pins  Pitch       Ports
+=====  =====  ====  ==========  =========================================================
+West   M4     396   9 tracks    ``clk`` (at y = 176.028 um), ``rst_n``, ``in_sample``,
+                                ``in_valid``, ``scan_in``
+East   M4     190   19 tracks   ``out_decision``, ``out_valid``, ``pclk``, ``presetn``,
+                                the APB ports, ``scan_en``, ``scan_out``
+=====  =====  ====  ==========  =========================================================
+
+The ports and registers are specified in the interface document. Of the APB
+inputs, ``paddr[1:0]`` and ``pwdata[31:10]`` drive nothing, because the
+register map ignores them. The read data bits ``prdata[31]``, ``prdata[29]``,
+``prdata[28]``, ``prdata[15:12]`` and ``prdata[10]`` are zero in every
+register, so the timing model has no arc to them.
+
+Clocks
+------
+
+=========  =========================  ====================================
+Clock      Period                     Source
+=========  =========================  ====================================
+``clk``    903 ps (``func``),         lane CDR, 53.125 GBd / 48
+           10 ns (``shift``)
+``pclk``   10 ns                      control bus, asynchronous to ``clk``
+=========  =========================  ====================================
+
+The block was closed with a clock uncertainty of 27 ps for setup and 8 ps for
+hold on both clocks, and with 5% on-chip variation on cell and net delays.
+Every crossing between ``clk`` and ``pclk`` lies inside the block and goes
+through its synchronizers.
+
+Each clock has a tree inside the block, rooted at its pin. ``clk`` runs east
+on a spine along the top of the macro band, with one tap over the middle of
+each tile, and each tap clocks that tile and the macros and band registers
+above it. ``pclk`` has a separate tree at the east end, and the timing model
+gives its insertion as clock tree path arcs. Flat timing of both levels on
+sign-off parasitics gives these figures for ``clk`` (run ``flat-2``). Each
+sink counts at the mean of its early and late arrival, and the largest
+insertion is a late arrival.
+
+===============================  ==============  ==============  =====
+Figure (ps)                      SS              FF              Limit
+===============================  ==============  ==============  =====
+Earliest sink                    529.6           371.4
+Tile registers, mean per tile    539.3 to 548.1  397.5 to 405.3
+Latest sink                      558.1           408.7
+Largest insertion                592.0           435.3           650
+Skew over 85,644 sinks           28.5            37.3            120
+Local skew, tile to neighbour    8.0             7.3             30
+Local skew, tile to its macros   11.7            28.1            30
+===============================  ==============  ==============  =====
+
+The chip's tree must deliver ``clk`` to the FFE's launching and the PCS's
+capturing registers balanced with this insertion, because the port budgets
+below count from the clock at the block's registers.
+
+Port budgets
+------------
+
+The block is closed against these delays, which the SDC views give in full.
+They count from the mean arrival of the clock at the block's registers, and
+the SDC views name the register clock pin nearest that arrival as the
+reference.
+
+=================================  =====  ========  ========  =========================
+Ports                              Clock  Max (ps)  Min (ps)  Meaning
+=================================  =====  ========  ========  =========================
+``in_sample``, ``in_valid``        clk    360       0         input delay from the FFE
+``out_decision``, ``out_valid``    clk    405       0         output delay to the PCS
+APB inputs                         pclk   5,000     0         input delay
+APB outputs                        pclk   5,000     0         output delay
+``scan_in[7:0]``, ``scan_en``      clk    362       0         input delay
+``scan_out[7:0]``                  clk    362       0         output delay
+``scan_in[8]``, ``scan_out[8]``    pclk   4,000     0         input and output delay
+``rst_n``, ``presetn``             none   903                 to the reset synchronizers,
+                                                              no hold check
+=================================  =====  ========  ========  =========================
+
+In mode ``shift`` every port has 3,000 ps either way at 10 ns.
+
+Seen from the pins, the timing model gives these figures, with 20 ps input
+slew, 5 fF load and the 5% derate of cell and net delays (run ``views-2``).
+A setup time below zero allows data after the edge at the pin. Each figure is
+the binding one of its group.
+
+==================  ========================  ========  ========
+Ports               Figure                    SS (ps)   FF (ps)
+==================  ========================  ========  ========
+``in_sample``       setup time                -193.6    -212.4
+                    hold time                 380.5     313.5
+``in_valid``        setup time                -210.5    -217.9
+                    hold time                 340.0     295.7
+``out_decision``    clock to output, late     875.0     551.9
+                    clock to output, early    675.7     441.9
+``out_valid``       clock to output, late     808.5     521.6
+                    clock to output, early    704.4     456.9
+APB inputs          setup time                679.4     262.7
+                    hold time                 222.1     179.3
+APB outputs         clock to output, late     948.1     530.5
+                    clock to output, early    520.1     322.3
+==================  ========================  ========  ========
+
+Each of these agrees with flat timing of the block within 0.5 ps. At single
+APB inputs the model differs by up to 9.2 ps at SS and 5.0 ps at FF, in the
+pessimistic direction at ``penable``, and it gives the setup time of
+``paddr[2]`` at FF 1.7 ps below flat timing.
+
+Note that the model's setup and hold arcs already hold the block's 5%
+derate, while its clock-to-output arcs are underated delays. Time the model
+with the chip's derate on cell and net delays and none on checks
+(``set_timing_derate`` without ``-cell_check``). Without it, the model's
+clock-to-output came out about 5% short of flat timing on the late side
+(42 ps at SS and 27 ps at FF in run ``views-readback``, on earlier layouts).
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each passes through
+a reset synchronizer inside the block. Every other register has a synchronous
+reset, so the clock named below must run for the whole minimum length.
+
+=============  ===============================  =======================================
+Reset          Minimum length                   Clears
+=============  ===============================  =======================================
+``rst_n``      64 cycles of ``clk`` and 40 ns   input stage, feeder, tiles, tracebacks,
+                                                decision bus, tap return, adaptation
+``presetn``    4 cycles of ``pclk``             control block, whose configuration is
+                                                then sent to the core again
+=============  ===============================  =======================================
+
+No order is required between the two. When both are asserted together, each
+does what it does alone. After ``rst_n`` ends, the word sampled at the sixth
+rising edge of ``clk`` after ``rst_n`` is first seen high is slot 0, and
+``out_valid`` stays low until that slot's decisions leave 248 cycles later.
+Words are erased until the configuration has crossed from ``pclk``, which
+takes at most 64 cycles of ``clk`` and 6 cycles of ``pclk`` from slot 0, plus
+2 cycles to the next block boundary. While the core is in reset, an APB access
+to a core-backed register ends with ``pslverr``. The specification, section
+Resets, gives the full behaviour.
+
+Supply
+------
+
+The block has one supply, VDD and VSS, at 0.63 V at the slow corner. The
+static drop of 3% a rail is shared as 0.5% inside the tile and 2.5% at the
+top, since the drops of the two levels add.
+
+============================  ==========  ==============  =====  ================================
+Level                         Power (mW)  Current a rail  Share  Static drop
+                                          at 0.63 V (mA)
+============================  ==========  ==============  =====  ================================
+Tile (each of 8)              41.1        65              0.5%   0.288% VDD, 0.283% VSS
+Top, with the eight tiles     451.0       716             2.5%   from the release sign-off, see
+and the 32 macros                                                the README
+============================  ==========  ==============  =====  ================================
+
+Power comes from sign-off's workload at 0.903 ns (run ``signoff-1``), and
+the tile's drop from run ``signoff-tile-2``. The eight tiles draw 328.6 mW of
+the 451.0 mW, and the top's cells and macros the rest. Each macro counts
+with at least 2.544 mW (run ``signoff-1``). The macro figures rest on the
+macro's typical-only Liberty and are estimates. Sign-off solves the drop at
+the 0.7 V of the typical corner and states it as a share of 0.7 V.
+
+The top's grid has M7 pairs of 0.544 um at a 10.8 um pitch, M8 straps of
+2.0 um at an 8.64 um pitch over the tiles' M6 supply pins (17 a rail in each
+tile), and M9 straps of 1.888 um at a 5.784 um pitch, with a VDD strap over
+the middle of each tile. The chip's bumps land on the M9 straps. The top's
+sign-off feeds the grid from the bump pattern below, written from the DEF of
+run ``route-lane-3``, so a chip that feeds the block in another pattern must
+repeat the top's drop analysis.
+
+==========================  =================================================
+Item                        Value
+==========================  =================================================
+Rows                        8, one every 22.41 um (an eighth of the die
+                            height), VDD and VSS alternating, the lowest VDD
+                            row at y = 11.205 um
+Bumps in a row              one every 34.704 um (six M9 pitches), VDD bumps
+                            over the tiles' middles, VSS bumps half a bump
+                            pitch off
+Count                       100 VDD, 104 VSS
+Pad                         16 um, covering three M9 straps of its rail
+==========================  =================================================
+
+The list of bumps is ``[power]`` in ``signoff/npml_lane.toml``, where each pad
+is given as nine points. ``scripts/bumps.py`` writes it from the top's final
+DEF, and ``make checks`` fails when the list and the DEF differ. The
+abstract's VDD and VSS pins hold the rails and straps on M1, M2 and M6 to M9,
+the M9 straps included (run ``views-2``).
+
+Scan
+----
+
+Scan shift runs both clocks at 100 MHz with ``scan_en`` high. ``scan_en``
+must be low in functional operation. Chains stay within one clock, so none
+needs a lockup latch. Chains 0 to 7 enter at the west end and pass all eight
+tiles from west to east. ASAP7's scan flip-flop has only an inverted output,
+so a chain inverts at each flip-flop, and the last column gives whether the
+whole chain inverts.
+
+=======  =======  =========  ==============  =======  ========
+Chain    Clock    Flops      Of which in     Length   Inverts
+                  at top     tiles
+=======  =======  =========  ==============  =======  ========
+0        clk      1,220      9,472           10,692   no
+1        clk      1,224      9,472           10,696   no
+2        clk      1,223      9,472           10,695   yes
+3        clk      1,226      9,472           10,698   no
+4        clk      1,220      9,472           10,692   no
+5        clk      1,224      9,472           10,696   no
+6        clk      1,223      9,472           10,695   yes
+7        clk      1,228      9,480           10,708   no
+8        pclk     42         0               42       no
+=======  =======  =========  ==============  =======  ========
+
+The figures are those that ``scripts/scan_chains.py`` traces in the routed
+netlists of run ``route-lane-3``, and the scan stitch of that run reports the
+same counts at the top. ``make scan-shift`` shifts through every chain. It
+last passed on the netlists of run ``route-lane``, and the release sign-off
+runs it on these.
+
+Views
 -----
 
-The block's grid ends on M9, where the chip's bumps feed it along the north
-band at most 50 um apart on each rail. The block uses 2.5% of the 3% static
-drop budget of the lane and its tiles 0.5%.
+The views in the table come from ``make views`` at commit 0300074, which the
+release run builds. ``make views-check`` reads each view back once in the tool
+that takes it and compares the top's timing model with flat timing. It last
+ran on the layouts of runs ``route-tile-2`` and ``route-lane-3`` (run
+``views-2``).
 
-Software
---------
+=========  =========================================  ======================================
+View       File under ``build/``                      Content
+=========  =========================================  ======================================
+GDS        ``lane_route/6_final.gds``                 the block, with the tile's layout
+                                                      merged; the macros have no layout in
+                                                      the kit and stand as empty cells
+Netlist    ``lane_route/6_final.v``                   routed Verilog of the top, the tile
+                                                      as a cell
+           ``tile_route/6_final.v``                   routed Verilog of the tile
+LEF        ``lane_route/views/npml_lane.lef``         abstract of the block
+Liberty    ``lane_route/views/npml_lane_ss.lib``,     timing model of the block at each
+           ``_ff.lib``, ``_tt.lib``                   corner (estimate)
+SPEF       ``lane_route/6_final.spef``,               parasitics of each level from the
+           ``tile_route/6_final.spef``                layout's extraction
+SDC        ``lane_route/views/npml_lane_func.sdc``,   constraints of modes ``func`` and
+           ``npml_lane_shift.sdc``                    ``shift``, resolved and standing alone
+=========  =========================================  ======================================
 
-After reset, software writes ALPHA for the lane's target and STEP for the
-adaptation speed, and clears FREEZE. It can read the predictor taps at any
-time from TAPS. A write completes once the core has taken it, and an access
-to a core-backed register while the core is in reset ends with ``pslverr``.
+The tile's views (``tile_route/views/npml_tile.lef``, its Liberty at each
+corner, ``npml_tile_func.sdc`` and ``npml_tile_shift.sdc``) serve the top's
+layout and flat timing. The SDC views have no driving cell on the inputs, so
+set the chip's drivers before timing with them. In mode ``shift`` OpenSTA
+leaves the tiles' 1,024 macro read-data inputs unconstrained, because it
+passes no clock edge through a clock gate whose test enable is held at 1
+(run ``views-readback``), and those paths are timed by sign-off. Flat timing
+of the whole block reads the top's netlist and SPEF with the tile's netlist
+and SPEF on each tile instance.
+
+Estimates and open items
+------------------------
+
+The SRAM macro ``fakeregfile_128x64`` has a typical Liberty only, and the
+block times it with a 10% derate at SS and FF. A view whose timing passes
+through a macro rests on it and is an estimate. The top's Liberty views say so
+in their first line, and the SDC views of both levels in their header
+comments for the macro budgets and derates. The macros' power is an estimate
+for the same reason.
+
+``signoff/pending`` is empty since commit 0300074, because the partial
+sign-offs of the current layouts (runs ``signoff-tile-2`` and
+``signoff-lane-2``) and flat timing (run ``flat-2``) passed the checks that
+they ran. Run ``signoff-lane-2`` counted the tiles with no power, so the top's
+static drop with the tiles' current, and the outcome of the whole sign-off,
+come from the release sign-off. The tightest margin in flat timing is the
+local skew of 28.1 ps between ``u_tile0`` and its macros at FF, against 30 ps.

@@ -44,6 +44,8 @@ route-lane-3f   lane   before e2abf8c      global     +42.9     0    +9.7   18  
 route-lane-3    lane   e2abf8c             routed     +101.4    0    +12.2  0         0      119,989, 74%          54,642
 signoff-tile-2  tile   bc33f45             sign-off   +9.8      0    +6.9   0         0      8,962, 70%            64,032
 signoff-lane-2  lane   e2abf8c             sign-off   +110.7    0    +12.5  0         0      119,989, 74%          54,642
+views-readback  both   47f9e3e             views      n/a       n/a  n/a    n/a       n/a    n/a                   n/a
+views-2         both   8d3c8c9, work tree  views      n/a       n/a  n/a    n/a       n/a    n/a                   n/a
 ==============  =====  ==================  =========  ========  ===  =====  ========  =====  ====================  ======
 
 The first 8-engine synthesis of the top stopped on the feeder and was run
@@ -64,6 +66,8 @@ cells of the top leave out its tiles and macros. The records:
   timing on their parasitics, and the ``route-lane-gap`` try.
 - ``mutants-survivors.rst``: run ``mutants``, the seven survivors of the
   top's mutant check, answered by unit proofs and bound bench checks.
+- ``views-readback.rst``: runs ``views-readback`` and ``views-2``, every
+  hand-off view read back and the top's timing model against flat timing.
 - ``eq-hold.rst``: the top's equivalence with the tiles' scan inputs held.
 - ``route-tile-2.rst``: the tile's grid derived from its current, its ECO
   stage, and the partial sign-off ``signoff-tile-2``.
