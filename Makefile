@@ -22,7 +22,7 @@ TILE_VIEWS = build/tile_route/views
 TILE_LAST = build/tile_route/6_final
 LANE_LAST = build/lane_route/6_final
 
-.PHONY: test signoff views macro-power route-clean-lane model four-state bench test-sizes route-clean-tile synth-tile place-tile synth-lane place-lane early-tile early-lane check-stage check-floorplan \
+.PHONY: drop-maps test signoff views macro-power route-clean-lane model four-state bench test-sizes route-clean-tile synth-tile place-tile synth-lane place-lane early-tile early-lane check-stage check-floorplan \
   checks eq-tile eq-lane pictures ci-flow
 .DELETE_ON_ERROR:
 
@@ -193,3 +193,12 @@ macro-power:
 	if tclsh scripts/macro_power.tcl tests/cases/macro_power_low.tsv > /dev/null; then \
 	  echo "macro power check passed a low macro"; exit 1; fi
 	echo "macro power check fails on a low macro, as it must"
+
+# static drop maps of the top from its sign-off run, at the typical corner's 0.7 V with the
+# top's 2.5% share at the top of the scale
+LANE_DIE = $(shell awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000; exit}' $(LANE_LAST).def)
+drop-maps:
+	for net in VDD VSS; do \
+	  python3 scripts/drop_map.py build/signoff/npml_lane/ir/$$net.voltage.csv runs/npml_lane_drop_$$net.png \
+	    --net $$net --supply 0.7 --die $(LANE_DIE) --scale-mv 17.5 || exit 1; \
+	done
