@@ -378,8 +378,8 @@ Level  Rail  Before (signoff-1)  Now                 Run
 =====  ====  ==================  ==================  ====================
 Tile   VDD   0.52%, 3.65 mV      0.288%, 2.02 mV     ``signoff-tile-2``
 Tile   VSS   0.89%, 6.21 mV      0.283%, 1.98 mV     ``signoff-tile-2``
-Top    VDD   15.5%               0.906%, 6.34 mV     ``signoff-lane-2``
-Top    VSS   25.6%               0.832%, 5.82 mV     ``signoff-lane-2``
+Top    VDD   15.5%               0.91%, 6.40 mV      ``signoff-2``
+Top    VSS   25.6%               1.14%, 8.00 mV      ``signoff-2``
 =====  ====  ==================  ==================  ====================
 
 The tile's worst VDD point is a clock buffer at (86.6, 125.6) um, and 2.02 mV
@@ -388,12 +388,13 @@ band, so the band's macros drew their current over M7 alone. A trial of the
 same grid style on the earlier layout, before the band grew, read 0.86% on
 VDD and 0.75% on VSS.
 
-The top's worst points in ``signoff-lane-2`` lie in the band, on VDD at a
-clock tap buffer at (799.5, 170.9) um and on VSS at a buffer at
-(197.8, 153.9) um. Note that this run counts each tile with no power, because
-the tile's timing model carries none and no sign-off run of the tile with a
-power figure was at hand. It drew 122 mW (32.9 mW of top cells and 89.1 mW of
-macros) instead of 451 mW, so the tiles' 522 mA a rail were left out. The
-figures above therefore hold for the band and the ends, and the drop over the
-tile row, where the estimate puts the longest run, is not yet confirmed with
-the tiles' current.
+The top's figures are those of the release sign-off (run ``signoff-2``),
+which counts each tile with the 41.2 mW of its own sign-off run, 452 mW in
+all. The worst VDD point is a clock tap buffer in the band at (799.5, 170.9)
+um, and the worst VSS point is the supply of ``u_tile5``, which sign-off
+feeds at the tile's middle. Both leave more than half of the top's share.
+An earlier partial run (``signoff-lane-2``) found no tile's current and read
+0.906% and 0.832% over the band and the ends alone. The drop maps of
+``signoff-2`` are ``runs/npml_lane_drop_VDD.png`` and
+``runs/npml_lane_drop_VSS.png`` (``make drop-maps``); no map of
+``signoff-1`` exists, since its voltage files were not kept.

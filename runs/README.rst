@@ -44,6 +44,8 @@ route-lane-3f   lane   before e2abf8c      global     +42.9     0    +9.7   18  
 route-lane-3    lane   e2abf8c             routed     +101.4    0    +12.2  0         0      119,989, 74%          54,642
 signoff-tile-2  tile   bc33f45             sign-off   +9.8      0    +6.9   0         0      8,962, 70%            64,032
 signoff-lane-2  lane   e2abf8c             sign-off   +110.7    0    +12.5  0         0      119,989, 74%          54,642
+signoff-2       tile   0300074             sign-off   +9.8      0    +6.9   0         0      8,962, 70%            64,032
+signoff-2       lane   0300074             sign-off   +110.7    0    +12.5  0         0      119,989, 74%          54,642
 views-readback  both   47f9e3e             views      n/a       n/a  n/a    n/a       n/a    n/a                   n/a
 views-2         both   8d3c8c9, work tree  views      n/a       n/a  n/a    n/a       n/a    n/a                   n/a
 ==============  =====  ==================  =========  ========  ===  =====  ========  =====  ====================  ======
@@ -68,6 +70,8 @@ cells of the top leave out its tiles and macros. The records:
   top's mutant check, answered by unit proofs and bound bench checks.
 - ``views-readback.rst``: runs ``views-readback`` and ``views-2``, every
   hand-off view read back and the top's timing model against flat timing.
+- ``signoff-2.rst``: the release sign-off of both levels from a clean
+  checkout, SIGNOFF PASS at both, and every own check.
 - ``eq-hold.rst``: the top's equivalence with the tiles' scan inputs held.
 - ``route-tile-2.rst``: the tile's grid derived from its current, its ECO
   stage, and the partial sign-off ``signoff-tile-2``.
@@ -76,8 +80,10 @@ cells of the top leave out its tiles and macros. The records:
   ``signoff-lane-2`` and flat timing ``flat-2``.
 
 ``npml_tile_placed.png`` and ``npml_lane_placed.png`` show the placed
-levels of ``place-8e``, ``npml_tile_routed.png`` the tile of ``route-tile`` and
-``npml_lane_routed.png`` the top of ``route-lane``. The first two lane rows
+levels of ``place-8e``, ``npml_tile_routed.png`` the tile of ``route-tile-2``
+and ``npml_lane_routed.png`` the top of ``route-lane-3``, without its M8 and M9
+mesh. ``npml_lane_drop_VDD.png`` and ``npml_lane_drop_VSS.png`` map the top's
+static drop in ``signoff-2``. The first two lane rows
 stopped at extraction or carried the faults that their record describes, so
 their slack is from the global routes or missing. Log excerpts of the tools are kept in
 ``tools/logs.rst``.
