@@ -1,0 +1,59 @@
+Release 1.0
+===========
+
+Release 1.0 of SASSARI-NPML is commit 0300074. A clean clone of that commit,
+with an empty build folder, was taken through ``make signoff`` once (run
+``signoff-2``): both levels were rebuilt from the RTL to GDS and views, the
+sign-off command gave SIGNOFF PASS for ``npml_tile`` and for ``npml_lane``,
+and every own check of the project passed. Later commits add documents, run
+records, pictures and comments only.
+
+Contents
+--------
+
+========================  ===============================================================
+Item                      Content
+========================  ===============================================================
+RTL                       the detector at 8 engines a tile, with the testbench and the
+                          reference model
+Constraints               func and shift at both levels
+Flow                      synthesis, scan, floorplan, grids, placement, clock trees,
+                          routing and the tile's ECO stage, driven by make
+Sign-off                  ``signoff/`` for both levels, with an empty pending list
+Views                     ``make views``: GDS, netlists with scan, LEF, Liberty (SS, FF
+                          and TT), SPEF per corner and SDC per mode, for both levels
+Documents                 specification, interface, design review, floorplan and
+                          clocking, integration notes
+========================  ===============================================================
+
+Figures
+-------
+
+===============================  ======================  ======================
+Figure                           Tile                    Top
+===============================  ======================  ======================
+Setup slack, SS                  +9.8 ps                 +110.7 ps
+Hold slack, FF                   +6.9 ps                 +12.5 ps
+Static drop, worst rail          0.288%                  1.14%
+Power, typical workload          41.2 mW                 451.9 mW
+Placed cells                     64,032                  54,642
+Die                              94.608 x 136.08 um      903.312 x 179.28 um
+Skew, whole core domain                                  37.3 ps (FF)
+Largest insertion                                        592.0 ps (SS)
+Local skew, tile to own macros                           28.1 ps (FF)
+===============================  ======================  ======================
+
+The figures are those of ``signoff-2``. Paths that touch the SRAM macro rest
+on its typical-only Liberty with a derate, so their figures, the local skew
+to the macros and the top's Liberty views are estimates.
+
+Open items
+----------
+
+``signoff/pending`` is empty. These remain:
+
+- ``signoff run --release`` was not run at either level.
+- The placed size is 566,898 cells against the planned 310,000, at 8
+  engines, the smallest supported count.
+- The DRC of each level ran on the windows that the sign-off command draws,
+  not on the whole die.

@@ -10,70 +10,67 @@ predictor by LMS and hosts an APB3 control port on its own clock.
 
 ![routed lane](runs/npml_lane_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS with their
-views, and the whole sign-off has run once at each level (run `signoff-1`).
-The tile's sign-off is open only on static IR drop. The top's timing, clocks,
-LVS and simulations pass, and its open items are listed below and in
-`signoff/pending`.
+Both levels are **signed off**: one `make signoff` from a clean checkout of
+commit 0300074 gave SIGNOFF PASS for the tile and for the top, and every own
+check passed (run `signoff-2`, [runs/signoff-2.rst](runs/signoff-2.rst)).
+Release 1.0 is described in [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
-Figures come from the runs named, recorded in [runs/](runs/README.rst). Tile
-figures are from commit 6f49a6a and its sign-off at 4fc8fb4, top figures from
-the layout of commit a5f60f4 and its sign-off at 4fc8fb4. Figures that
-rest on the SRAM's typical-only Liberty are estimates.
+Figures come from the runs named, recorded in [runs/](runs/README.rst). All
+sign-off, flat-timing and own-check figures are from `signoff-2` on commit
+0300074 (layouts of `route-tile-2` and `route-lane-3`). Figures that rest on
+the SRAM's typical-only Liberty are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput | 48 decisions a cycle | 48.0 | bench `test=workload` |
+| Throughput | 48 decisions a cycle | 48.0 | `signoff-2` bench, `test=workload` |
 | Latency | within 196 cycles at 12 engines | 152 at 12, 248 at 8 (the built size) | bench, `make test-sizes` |
-| Core clock, SS | 0.903 ns | tile +15.0 ps, top +100.7 ps (sign-off) | `signoff-1` |
-| Hold, FF | met | tile +10.4 ps, top +11.5 ps (sign-off) | `signoff-1` |
-| Tile-to-tile and tile-to-macro paths, flat | met at SS and FF | all met; worst hold +23.9 ps (tile to macro, FF) | `signoff-1` flat timing |
-| Skew, whole core domain | 120 ps | 44.2 ps over 85,644 sinks | `signoff-1` flat timing |
-| Insertion, whole core domain | 650 ps | 635.3 ps at SS | `signoff-1` flat timing |
-| Local skew | 30 ps | 13.4 ps between tiles; 32.4 ps from u_tile0 to its macros at FF, open | `signoff-1` flat timing |
-| Cells, as placed | about 310,000 | 567,307 (8 x 64,160 + 54,027) at 8 engines, routed | `route-tile`, `route-lane` |
+| Core clock, SS | 0.903 ns | tile +9.8 ps, top +110.7 ps | `signoff-2` |
+| Hold, FF | met | tile +6.9 ps, top +12.5 ps | `signoff-2` |
+| Tile-to-tile and tile-to-macro paths, flat | met at SS and FF, both modes | all met; worst hold +19.7 ps (tile to macro, FF) | `signoff-2` flat timing |
+| Skew, whole core domain | 120 ps | 37.3 ps at FF, 28.5 ps at SS, over 85,644 sinks | `signoff-2` flat timing |
+| Insertion, whole core domain | 650 ps | 592.0 ps at SS | `signoff-2` flat timing |
+| Local skew | 30 ps | 8.0 ps between tiles; 28.1 ps from a tile to its macros (FF) | `signoff-2` flat timing |
+| Cells, as placed | about 310,000 | 566,898 (8 x 64,032 + 54,642) at 8 engines, routed | `route-tile-2`, `route-lane-3` |
 | Engines per tile | 7 to 12 | 8 (nearest 310,000 of 8, 9, 12) | `synth-12e`, `synth-8e` |
-| SLVT cells | at most 25% | tile 16.5%, top 4.3% | `route-tile`, `route-lane` |
-| Hold buffers | under 7% of cell area | tile 2.4%, top 3.2% | `route-tile`, `route-lane` |
-| Outline | strip about 5:1 | 903.3 x 177.1 um (5.1:1) | `route-lane` |
-| Tiles | 68% utilization, channels at most 10 um | 70.7% routed; 9.5 um | `route-tile` |
-| Feedthrough pins | within one track | 449 of 449 on the partner's track | `route-tile` LEF |
-| Macro power in sign-off | at least 2 mW each | 2.544 mW least of 32 | `signoff-1`, `make macro-power` |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.52% VDD, 0.89% VSS; top 15.5% VDD, 25.6% VSS; open | `signoff-1` |
-| Coverage | 90% lines and branches | 98.6% and 97.4% | sign-off coverage |
-| Mutants | at the bars | 26 of 30 main, 17 of 20 control | sign-off mutants |
+| SLVT cells | at most 25% | tile 15.8%, top 4.8% | `signoff-2` checks |
+| Hold buffers | under 7% of cell area | tile 2.41%, top 3.07% | `signoff-2` checks |
+| Outline | strip about 5:1; goals 12,900 and 163,000 um2 | tile 94.6 x 136.1 um (12,874 um2); strip 903.3 x 179.3 um (161,946 um2, 5.04:1) | `signoff-2` goals |
+| Tiles | 68% utilization, channels at most 10 um | 70% routed; 9.5 um | `route-tile-2` |
+| Feedthrough pins | within one track | 449 of 449 on the partner's track | `signoff-2` checks, tile LEF |
+| One tile layout | same GDS and LEF at all eight positions, R0 | eight instances of the one tile cell, all R0 (floorplan check); one tile GDS merged | `signoff-2` checks |
+| Macro power in sign-off | at least 2 mW each | 2.545 mW least of 32 | `signoff-2`, `make macro-power` |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.288%; top 1.14% (VSS), 0.91% (VDD) | `signoff-2` |
+| Coverage | 90% lines and branches | top 98.6% lines, 97.4% branches | `signoff-2` coverage |
+| Mutants | at the bars | top 26 of 30 main, 17 of 20 control; tile 93.3% and 100% | `signoff-2` mutants |
+| Router markers | none unlisted | 0 at both levels | `route-tile-2`, `route-lane-3` |
 
 ## Closed and open
 
 Closed: specification, interface, design review, reference model, the whole
 RTL at full size, the testbench, constraints for both modes at both levels,
-synthesis, placement, clock trees, routing, GDS and views of both levels,
-equivalence of each level's last netlist with the RTL, flat timing of every
-path class at SS and FF in both modes, the scan shift simulation through all
-nine chains of the routed netlists, the four-state run, and the own checks
-(floorplan and scan targets, SLVT share, hold-buffer area, pin alignment,
-router markers, macro power). The tile's whole sign-off passes every check
-but `ir`.
+synthesis, placement, clock trees, routing, the tile's ECO stage, GDS and
+views of both levels, the whole sign-off of both levels, flat timing of
+every path class at SS and FF in both modes, the scan shift simulation
+through all nine chains of the routed netlists, the four-state run, the
+hand-off views with their read-back and the comparison of the top's timing
+model with flat timing, the answers to the seven mutant survivors, and the
+own checks. `signoff/pending` is empty.
 
-Open, each with its figure in `signoff/pending` and `runs/signoff-1.rst`:
-- Static IR drop: the tile's 0.52% and 0.89% against 0.5%, and the top's
-  15.5% and 25.6% against 2.5%, where the band above the tile row has no M8
-  or M9 and its macros draw over M7 alone.
-- The macros stand directly on the tile's north edge, so the wire to each
-  one's lowest pin meets the tile's blockage (33 spacing markers, 14 bent M4
-  wires, 32 router markers). One supply via array in the band breaks the V6
-  spacing (24 markers).
-- Local skew of 32.4 ps between `u_tile0` and its macros at FF.
-- The sign-off command's equivalence compares the tile inputs that the scan
-  stitch rewires (`u_tile*/scan_in`) and can't be told that they are
-  inserted, so `equiv` and `rtl` fail at the top. The project's own proof
-  (`make eq-lane`) stands in and passes.
-- The placed size is 567,307 cells against the planned 310,000. The engine
+Open, or not shown:
+- `signoff run --release` has not been run at either level (see
+  [runs/signoff-2.rst](runs/signoff-2.rst)).
+- The placed size is 566,898 cells against the planned 310,000. The engine
   needs about 6,100 cells, so even 8 engines, the smallest supported count,
   give about 64,000 cells a tile. The planned size is corrected in the
   specification; nothing was padded or cut.
+- Local skew from a tile to its own macros is 28.1 ps at FF against 30 ps,
+  with the macro's timing typical only, so the figure is an estimate.
+- DRC runs on the windows that the sign-off command draws (36 of 140 for the
+  tile, 328 of 1,638 for the top); the rest of each die was not checked.
+- No drop map of the first sign-off exists, since its voltage files were not
+  kept; the maps of `signoff-2` are in `runs/`.
 
 ## Use
 
@@ -84,7 +81,8 @@ Open, each with its figure in `signoff/pending` and `runs/signoff-1.rst`:
 | `make views` | GDS, netlists, LEF, Liberty and SPEF of both levels (see the integration notes) |
 | `make flat-timing` | flat timing of the top across both levels at SS and FF, in both modes |
 | `make scan-shift` | gate-level shift through every scan chain of the routed netlists |
-| `make checks` | floorplan, SLVT share, hold-buffer area and pin alignment |
+| `make checks` | floorplan, SLVT share, hold-buffer area, pin alignment and the bump pattern |
+| `make drop-maps` | maps of the top's static drop from its sign-off run |
 
 The project needs the installed sign-off command `signoff`, and the synthesis,
 layout, simulation and equivalence tools named in [tools/](tools/README.rst),
@@ -99,3 +97,4 @@ is rebuilt by make from committed files.
 - [Integration notes](doc/integration.rst)
 - [Design review](doc/design_review.rst)
 - [Runs](runs/README.rst)
+- [Release 1.0](doc/release.rst)
