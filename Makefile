@@ -22,7 +22,7 @@ TILE_VIEWS = build/tile_route/views
 TILE_LAST = build/tile_route/6_final
 LANE_LAST = build/lane_route/6_final
 
-.PHONY: drop-maps test signoff views macro-power route-clean-lane model four-state bench test-sizes route-clean-tile synth-tile place-tile synth-lane place-lane early-tile early-lane check-stage check-floorplan \
+.PHONY: test-parts bench-tile bench-lane sizes-9 sizes-12 drop-maps test signoff views macro-power route-clean-lane model four-state bench test-sizes route-clean-tile synth-tile place-tile synth-lane place-lane early-tile early-lane check-stage check-floorplan \
   checks eq-tile eq-lane pictures ci-flow
 .DELETE_ON_ERROR:
 
@@ -135,9 +135,10 @@ route-clean-lane: $(LANE_ROUTE)/6_final.def
 	echo "router marker check fails on an unlisted marker, as it must"
 
 # other sizes of the tile, for the window and survivor maps at 9 and 12 engines
-test-sizes:
-	scripts/bench_at_size.sh 9 workload gaps taps
-	scripts/bench_at_size.sh 12 workload gaps taps
+test-sizes: sizes-9 sizes-12
+
+sizes-9 sizes-12: sizes-%:
+	scripts/bench_at_size.sh $* workload gaps taps
 
 # reference model, and its run on a wrong channel, which must fail
 model:
@@ -159,12 +160,20 @@ four-state:
 
 # bench, coverage and mutants through the sign-off command
 SIGNOFF_JOBS ?= 12
-bench:
+bench: bench-tile bench-lane
+
+bench-tile:
 	signoff run signoff/npml_tile.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_tile_bench
+
+bench-lane:
 	signoff run signoff/npml_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane_bench
 
-test: model four-state bench ci-flow test-sizes
+# the parts run side by side, longest first; each keeps its own thread count
+test:
+	$(MAKE) --no-print-directory -j4 --output-sync=target test-parts
 	@echo "all tests passed"
+
+test-parts: bench-lane ci-flow model four-state bench-tile test-sizes
 
 # every level from the checkout to GDS and views, the sign-off command at each level, tile first,
 # then the project's own checks; every part runs and any failure fails the target
