@@ -5,8 +5,10 @@ Release 1.0 of SASSARI-NPML is commit 0300074. A clean clone of that commit,
 with an empty build folder, was taken through ``make signoff`` once (run
 ``signoff-2``): both levels were rebuilt from the RTL to GDS and views, the
 sign-off command gave SIGNOFF PASS for ``npml_tile`` and for ``npml_lane``,
-and every own check of the project passed. Later commits add documents, run
-records, pictures and comments only.
+and every own check of the project passed. ``signoff run --release`` then
+gave SIGNOFF PASS at both levels on the same layouts (run ``release-1.0``),
+with 28 checks passed for the tile and 30 for the top and nothing open.
+Later commits add documents, run records, pictures and comments only.
 
 Contents
 --------
@@ -52,7 +54,6 @@ Open items
 
 ``signoff/pending`` is empty. These remain:
 
-- ``signoff run --release`` was not run at either level.
 - The placed size is 566,898 cells against the planned 310,000, at 8
   engines, the smallest supported count.
 - The DRC of each level ran on the windows that the sign-off command draws,

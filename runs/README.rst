@@ -48,6 +48,9 @@ signoff-2       tile   0300074             sign-off   +9.8      0    +6.9   0   
 signoff-2       lane   0300074             sign-off   +110.7    0    +12.5  0         0      119,989, 74%          54,642
 views-readback  both   47f9e3e             views      n/a       n/a  n/a    n/a       n/a    n/a                   n/a
 views-2         both   8d3c8c9, work tree  views      n/a       n/a  n/a    n/a       n/a    n/a                   n/a
+release-1.0     tile   0300074             sign-off   +9.8      0    +6.9   0         0      8,962, 70%            64,032
+release-1.0     lane   0300074             failed     n/a       n/a  n/a    n/a       n/a    n/a                   n/a
+release-1.0     lane   0300074             sign-off   +110.7    0    +12.5  0         0      119,989, 74%          54,642
 ==============  =====  ==================  =========  ========  ===  =====  ========  =====  ====================  ======
 
 The first 8-engine synthesis of the top stopped on the feeder and was run
@@ -78,6 +81,9 @@ cells of the top leave out its tiles and macros. The records:
 - ``route-lane-3.rst``: the top's grid, band and spine taps, the six tries
   ``route-lane-3a`` to ``route-lane-3f``, the partial sign-off
   ``signoff-lane-2`` and flat timing ``flat-2``.
+- ``release-1.0.rst``: the release bars of the sign-off command at both
+  levels on the layouts of ``signoff-2``, and the first top run that ran out
+  of memory.
 
 ``npml_tile_placed.png`` and ``npml_lane_placed.png`` show the placed
 levels of ``place-8e``, ``npml_tile_routed.png`` the tile of ``route-tile-2``

@@ -13,7 +13,9 @@ predictor by LMS and hosts an APB3 control port on its own clock.
 Both levels are **signed off**: one `make signoff` from a clean checkout of
 commit 0300074 gave SIGNOFF PASS for the tile and for the top, and every own
 check passed (run `signoff-2`, [runs/signoff-2.rst](runs/signoff-2.rst)).
-Release 1.0 is described in [doc/release.rst](doc/release.rst).
+On the same layouts, `signoff run --release` gave SIGNOFF PASS at both levels
+(run `release-1.0`, [runs/release-1.0.rst](runs/release-1.0.rst)). Release
+1.0 is described in [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
@@ -59,8 +61,6 @@ model with flat timing, the answers to the seven mutant survivors, and the
 own checks. `signoff/pending` is empty.
 
 Open, or not shown:
-- `signoff run --release` has not been run at either level (see
-  [runs/signoff-2.rst](runs/signoff-2.rst)).
 - The placed size is 566,898 cells against the planned 310,000. The engine
   needs about 6,100 cells, so even 8 engines, the smallest supported count,
   give about 64,000 cells a tile. The planned size is corrected in the
