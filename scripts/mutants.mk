@@ -61,9 +61,10 @@ mutant-proofs:
 
 # Every bench run passes with the checks bound to the RTL, and each check fails where its
 # invariant breaks. The sign-off bench takes no bound module, so the checks run here and in the
-# four-state run.
+# four-state run. The gaps run must also fail where an erased step adds a branch metric on one
+# state.
 bench-checks:
-	rm -rf $(MUTANT_DIR)/bench_checks*
+	rm -rf $(MUTANT_DIR)/bench_checks* $(MUTANT_DIR)/bench_gaps*
 	$(call mutant_bench,bench_checks)
 	python3 -c "import json; print('\n'.join(json.load(open('designs/npml_lane.json'))['bench']['plusargs']))" | \
 	while read -r run; do \
@@ -86,4 +87,14 @@ bench-checks:
 	$(call mutant_bench,bench_checks_notice_ignored,npml_traceback)
 	$(MUTANT_DIR)/bench_checks_notice_ignored/obj/bench +test=workload > $(MUTANT_DIR)/bench_checks_notice_ignored/run.log 2>&1 || true
 	grep -m1 'change without a notice' $(MUTANT_DIR)/bench_checks_notice_ignored/run.log
+
+	$(call mutant_copy,bench_gaps_erased_state1,npml_engine_acs)
+	$(call mutant_bench,bench_gaps_erased_state1,npml_engine_acs)
+	$(MUTANT_DIR)/bench_gaps_erased_state1/obj/bench +test=gaps > $(MUTANT_DIR)/bench_gaps_erased_state1/run.log 2>&1 || true
+	grep -m1 'decisions differ' $(MUTANT_DIR)/bench_gaps_erased_state1/run.log
+
+	$(call mutant_copy,bench_gaps_erased_state3,npml_engine_acs)
+	$(call mutant_bench,bench_gaps_erased_state3,npml_engine_acs)
+	$(MUTANT_DIR)/bench_gaps_erased_state3/obj/bench +test=gaps > $(MUTANT_DIR)/bench_gaps_erased_state3/run.log 2>&1 || true
+	grep -m1 'decisions differ' $(MUTANT_DIR)/bench_gaps_erased_state3/run.log
 	echo "bench checks fail where their invariants break, as they must"

@@ -1,0 +1,1 @@
+s/if (next_erased) begin/if (next_erased \&\& a != 3) begin/
