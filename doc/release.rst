@@ -8,7 +8,10 @@ sign-off command gave SIGNOFF PASS for ``npml_tile`` and for ``npml_lane``,
 and every own check of the project passed. ``signoff run --release`` then
 gave SIGNOFF PASS at both levels on the same layouts (run ``release-1.0``),
 with 28 checks passed for the tile and 30 for the top and nothing open.
-Later commits add documents, run records, pictures and comments only.
+Later commits leave the RTL, constraints and flow as they are. They add
+documents, run records and pictures, run the parts of ``make test`` side by
+side, and add an erasure segment to the bench's gaps run, which catches the
+tile's mutant 13 (``runs/mutants-survivors.rst``).
 
 Contents
 --------

@@ -51,6 +51,7 @@ views-2         both   8d3c8c9, work tree  views      n/a       n/a  n/a    n/a 
 release-1.0     tile   0300074             sign-off   +9.8      0    +6.9   0         0      8,962, 70%            64,032
 release-1.0     lane   0300074             failed     n/a       n/a  n/a    n/a       n/a    n/a                   n/a
 release-1.0     lane   0300074             sign-off   +110.7    0    +12.5  0         0      119,989, 74%          54,642
+mutants-tile    tile   494c365             RTL        n/a       n/a  n/a    n/a       n/a    n/a                   n/a
 ==============  =====  ==================  =========  ========  ===  =====  ========  =====  ====================  ======
 
 The first 8-engine synthesis of the top stopped on the feeder and was run
@@ -70,7 +71,9 @@ cells of the top leave out its tiles and macros. The records:
 - ``signoff-1.rst``: the first whole sign-off runs of both levels, flat
   timing on their parasitics, and the ``route-lane-gap`` try.
 - ``mutants-survivors.rst``: run ``mutants``, the seven survivors of the
-  top's mutant check, answered by unit proofs and bound bench checks.
+  top's mutant check, answered by unit proofs and bound bench checks, and run
+  ``mutants-tile``, the tile's two survivors and the erasure segment of the
+  gaps run that now catches one of them.
 - ``views-readback.rst``: runs ``views-readback`` and ``views-2``, every
   hand-off view read back and the top's timing model against flat timing.
 - ``signoff-2.rst``: the release sign-off of both levels from a clean

@@ -165,3 +165,63 @@ The proofs were run at 8 engines only, the committed size. The arguments for
 mutants 1, 8 and 20 hold at 9 and 12 engines as well (W of 2 and 1, periods of
 144 and 96 slots). The bound checks have not been run on netlists, and the
 tile's sign-off was not run again, because its bench runs are unchanged.
+
+The tile's draw
+---------------
+
+The tile's own mutant check draws its 30 and 20 mutants inside ``npml_tile``
+and runs them through the lane bench, so every tile carries the mutant. In
+``signoff-2`` and ``release-1.0`` it caught 28 of 30 and 20 of 20, with two
+survivors that the record above had not answered::
+
+   note: survivor 9 (all): rtl/npml_tile.sv:94: engine_rst_n[0] stuck at 1
+   note: survivor 13 (all): rtl/npml_engine_acs.sv:108: g_engine[0].u_engine.branch_erased stuck at 0 as the condition of 'pick[a] <= '0;', in the logic of g_engine[0].u_engine.u_acs.pick
+
+Mutant 9 is mutant 21 of the top's draw in every tile at once, and the same
+reset-drain assertion answers it.
+
+Mutant 13 was a gap in the bench. An erased step must add no branch metric.
+With the mutant, one state's paths in engine 0 get the branch metric of a zero
+sample at every erased step, so the last decision before an erased word moves
+wherever that state was best by a smaller margin. The mutant touches one of
+the four ``pick`` registers only. To find which states the gaps run missed,
+a copy of the unit took the state from a plusarg, and a copy of the bench
+forced it on in engine 0 of every tile. The gaps run as it stood caught states
+0 and 2 (2 errors each) and missed states 1 and 3. Tries of one more erasure
+segment, 70% valid, gave these error counts:
+
+=====  =====  =====  ============  ============
+Alpha  Noise  Slots  State 1       State 3
+=====  =====  =====  ============  ============
+0.25   6      900    0             0
+0.25   16     900    1             0
+0.5    16     900    1             0
+0.5    24     900    1             0
+0.75   24     2000   0             4
+0.9    16     2000   1             1
+0.1    16     2000   150           2
+=====  =====  =====  ============  ============
+
+Once a decision differs, the taps adapt on it and the later words differ too,
+which gives the 150. The gaps run now ends with 2,000 slots of random
+erasures at alpha 0.1 and noise 16 (commit 494c365). The tile's mutant check
+on that bench, ``signoff run signoff/npml_tile.toml -j 8 --only
+lock,design,bench,mutants`` (run ``mutants-tile``, 5 min), catches mutant 13
+in ``test=gaps``::
+
+   PASS  mutants      2 of 2 items passed, 278 s
+           note: survivor 9 (all): rtl/npml_tile.sv:94: engine_rst_n[0] stuck at 1
+
+======================  ============================  ==============
+Tile draw               ``signoff-2``, 0300074        ``mutants-tile``
+======================  ============================  ==============
+All modules (bar 26)    28/30                         29/30
+Control logic (bar 14)  20/20                         20/20
+======================  ============================  ==============
+
+``make bench-checks`` builds two more copies of the unit, with the erased
+pick left on for state 1 and for state 3 in every engine, and needs the gaps
+run to fail on each ("1 of 48 decisions differ" and "3 of 48 decisions
+differ"). Every engine carries these copies, so the part of the run from
+before the change already fails on them. Only ``mutants-tile`` shows the new
+segment at work on one engine.

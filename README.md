@@ -45,7 +45,7 @@ the SRAM's typical-only Liberty are estimates.
 | Macro power in sign-off | at least 2 mW each | 2.545 mW least of 32 | `signoff-2`, `make macro-power` |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.288%; top 1.14% (VSS), 0.91% (VDD) | `signoff-2` |
 | Coverage | 90% lines and branches | top 98.6% lines, 97.4% branches | `signoff-2` coverage |
-| Mutants | at the bars | top 26 of 30 main, 17 of 20 control; tile 93.3% and 100% | `signoff-2` mutants |
+| Mutants | at the bars | top 26 of 30 main, 17 of 20 control; tile 28 of 30 and 20 of 20, and 29 of 30 with the gaps run of 494c365 | `signoff-2` mutants, `mutants-tile` |
 | Router markers | none unlisted | 0 at both levels | `route-tile-2`, `route-lane-3` |
 
 ## Closed and open
@@ -57,8 +57,8 @@ views of both levels, the whole sign-off of both levels, flat timing of
 every path class at SS and FF in both modes, the scan shift simulation
 through all nine chains of the routed netlists, the four-state run, the
 hand-off views with their read-back and the comparison of the top's timing
-model with flat timing, the answers to the seven mutant survivors, and the
-own checks. `signoff/pending` is empty.
+model with flat timing, the answers to the seven mutant survivors of the top
+and to the tile's mutant 13, and the own checks. `signoff/pending` is empty.
 
 Open, or not shown:
 - The placed size is 566,898 cells against the planned 310,000. The engine
