@@ -71,12 +71,16 @@ Open, or not shown:
   tile, 328 of 1,638 for the top); the rest of each die was not checked.
 - No drop map of the first sign-off exists, since its voltage files were not
   kept; the maps of `signoff-2` are in `runs/`.
+- Mutant survivors remain: seven in the top's draw and one (mutant 9, an
+  engine's own reset lost) in the tile's. None is reachable by an input that
+  the specification allows, and each is answered by a unit proof or a bound
+  check outside the sign-off bench, so none counts in the sign-off's figures.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: model, bench, both levels through detailed routing, early sign-off, equivalence and own checks |
+| `make test` | the CI test: model, bench, both levels through detailed routing, early sign-off, equivalence and own checks, four parts at a time (16 to 21 minutes from a clean clone on 15 cores) |
 | `make signoff` | both levels to GDS and views, the sign-off command at each level, and the own checks |
 | `make views` | GDS, netlists, LEF, Liberty and SPEF of both levels (see the integration notes) |
 | `make flat-timing` | flat timing of the top across both levels at SS and FF, in both modes |
