@@ -52,6 +52,8 @@ release-1.0     tile   0300074             sign-off   +9.8      0    +6.9   0   
 release-1.0     lane   0300074             failed     n/a       n/a  n/a    n/a       n/a    n/a                   n/a
 release-1.0     lane   0300074             sign-off   +110.7    0    +12.5  0         0      119,989, 74%          54,642
 mutants-tile    tile   494c365             RTL        n/a       n/a  n/a    n/a       n/a    n/a                   n/a
+signoff-3       tile   92bbbdc             sign-off   +9.8      0    +6.9   0         0      8,962, 70%            64,032
+signoff-3       lane   92bbbdc             sign-off   +110.7    0    +12.5  0         0      119,989, 74%          54,642
 ==============  =====  ==================  =========  ========  ===  =====  ========  =====  ====================  ======
 
 The first 8-engine synthesis of the top stopped on the feeder and was run
@@ -74,6 +76,8 @@ cells of the top leave out its tiles and macros. The records:
   top's mutant check, answered by unit proofs and bound bench checks, and run
   ``mutants-tile``, the tile's two survivors and the erasure segment of the
   gaps run that now catches one of them.
+- ``signoff-3.rst``: both levels signed off again with the new gaps run,
+  and ``signoff.csv`` written afresh.
 - ``views-readback.rst``: runs ``views-readback`` and ``views-2``, every
   hand-off view read back and the top's timing model against flat timing.
 - ``signoff-2.rst``: the release sign-off of both levels from a clean
