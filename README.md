@@ -15,7 +15,9 @@ commit 0300074 gave SIGNOFF PASS for the tile and for the top, and every own
 check passed (run `signoff-2`, [runs/signoff-2.rst](runs/signoff-2.rst)).
 On the same layouts, `signoff run --release` gave SIGNOFF PASS at both levels
 (run `release-1.0`, [runs/release-1.0.rst](runs/release-1.0.rst)). Release
-1.0 is described in [doc/release.rst](doc/release.rst).
+1.0 is described in [doc/release.rst](doc/release.rst). With the stronger gaps
+run of 494c365, both levels passed again on the same layouts (run
+`signoff-3`, [runs/signoff-3.rst](runs/signoff-3.rst)).
 
 ## Targets and results
 
@@ -45,7 +47,7 @@ the SRAM's typical-only Liberty are estimates.
 | Macro power in sign-off | at least 2 mW each | 2.545 mW least of 32 | `signoff-2`, `make macro-power` |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.288%; top 1.14% (VSS), 0.91% (VDD) | `signoff-2` |
 | Coverage | 90% lines and branches | top 98.6% lines, 97.4% branches | `signoff-2` coverage |
-| Mutants | at the bars | top 26 of 30 main, 17 of 20 control; tile 28 of 30 and 20 of 20, and 29 of 30 with the gaps run of 494c365 | `signoff-2` mutants, `mutants-tile` |
+| Mutants | at the bars | top 26 of 30 main, 17 of 20 control; tile 28 of 30 and 20 of 20, and 29 of 30 with the gaps run of 494c365 | `signoff-2` mutants, `mutants-tile`, `signoff-3` |
 | Router markers | none unlisted | 0 at both levels | `route-tile-2`, `route-lane-3` |
 
 ## Closed and open
