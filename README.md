@@ -82,7 +82,7 @@ Open, or not shown:
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: model, bench, both levels through detailed routing, early sign-off, equivalence and own checks, four parts at a time (16 to 21 minutes from a clean clone on 15 cores) |
+| `make test` | the CI test: model, bench, both levels through detailed routing, early sign-off, equivalence and own checks, four parts at a time (16 to 24 minutes from a clean clone on 15 cores) |
 | `make signoff` | both levels to GDS and views, the sign-off command at each level, and the own checks |
 | `make views` | GDS, netlists, LEF, Liberty and SPEF of both levels (see the integration notes) |
 | `make flat-timing` | flat timing of the top across both levels at SS and FF, in both modes |
