@@ -2,6 +2,7 @@ module npml_engine
   import npml_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    scan_en,
   input  logic                    rst_n,
   input  logic                    row_load,
   input  logic [ROW_BITS-1:0]     row_data,
@@ -59,11 +60,21 @@ module npml_engine
   always_ff @(posedge clk) begin
     if (row_load) begin
       phase <= '0;
-      row_index <= row_first ? '0 : row_index + 1'b1;
-      sample_erased <= row_erased;
     end else begin
       phase <= phase + 1'b1;
     end
+  end
+
+  clock_gate u_gate_row (
+    .clk        (clk),
+    .enable     (row_load),
+    .test_enable(scan_en),
+    .gated_clk  (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_index <= row_first ? '0 : row_index + 1'b1;
+    sample_erased <= row_erased;
   end
 
   assign sample_first = (row_index == 0) && (phase == 3'd0);
@@ -93,16 +104,23 @@ module npml_engine
     acs_survivor_end <= branch_survivor_end;
   end
 
+  // block tap set, here and in the whitening
+  clock_gate u_gate_tap (
+    .clk        (clk),
+    .enable     (block_start),
+    .test_enable(scan_en),
+    .gated_clk  (tap_clk)
+  );
+
   // c2 and c3 wait here until the block's first step reaches their stage,
   // while the previous block drains with its own taps
-  always_ff @(posedge clk) begin
-    if (block_start) begin
-      held_tap <= row_tap[TAP_SET_BITS-1:TAP_C2_LSB];
-    end
+  always_ff @(posedge tap_clk) begin
+    held_tap <= row_tap[TAP_SET_BITS-1:TAP_C2_LSB];
   end
 
   npml_engine_whiten u_whiten (
     .clk          (clk),
+    .tap_clk      (tap_clk),
     .row_load     (row_load),
     .block_start  (block_start),
     .row_data     (row_data),
@@ -114,7 +132,8 @@ module npml_engine
   );
 
   npml_engine_branch u_branch (
-    .clk       (clk),
+    .clk               (clk),
+    .scan_en           (scan_en),
     .terms_load        (sample_valid & sample_first),
     .c2                (held_tap[TAP_C2_LSB +: CONST_BITS]),
     .c3                (held_tap[TAP_C3_LSB +: CONST_BITS]),

@@ -2,6 +2,7 @@ module npml_engine_branch
   import npml_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          scan_en,
   input  logic                          terms_load,
   input  logic signed [CONST_BITS-1:0]  c2,
   input  logic signed [CONST_BITS-1:0]  c3,
@@ -22,6 +23,7 @@ module npml_engine_branch
   logic [3:0][11:0] c3_term;
   logic [1:0][3:0][11:0] survivor_term;
   logic [3:0][11:0] offset;
+  logic survivor_term_clk;
 
   // survivor terms c2 lambda(u) + c3 lambda(v) for u = 0 and 1
   assign c2_triple = (12'(c2) <<< 1) + 12'(c2);
@@ -31,12 +33,17 @@ module npml_engine_branch
   assign c3_term[2] = 12'(c3);
   assign c3_term[3] = c3_triple;
 
-  always_ff @(posedge clk) begin
-    if (terms_load) begin
-      for (int v = 0; v < 4; v++) begin
-        survivor_term[0][v] <= c3_term[v] - c2_triple;
-        survivor_term[1][v] <= c3_term[v] - 12'(c2);
-      end
+  clock_gate u_gate_survivor_term (
+    .clk        (clk),
+    .enable     (terms_load),
+    .test_enable(scan_en),
+    .gated_clk  (survivor_term_clk)
+  );
+
+  always_ff @(posedge survivor_term_clk) begin
+    for (int v = 0; v < 4; v++) begin
+      survivor_term[0][v] <= c3_term[v] - c2_triple;
+      survivor_term[1][v] <= c3_term[v] - 12'(c2);
     end
   end
 

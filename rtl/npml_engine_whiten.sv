@@ -2,6 +2,7 @@ module npml_engine_whiten
   import npml_pkg::*;
 (
   input  logic                        clk,
+  input  logic                        tap_clk,
   input  logic                        row_load,
   input  logic                        block_start,
   input  logic [ROW_BITS-1:0]         row_data,
@@ -47,12 +48,11 @@ module npml_engine_whiten
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (block_start) begin
-      p1 <= p1_next;
-      p2 <= p2_next;
-      c1 <= c1_next;
-    end
+  // block taps
+  always_ff @(posedge tap_clk) begin
+    p1 <= p1_next;
+    p2 <= p2_next;
+    c1 <= c1_next;
   end
 
   // 8768 adds the rounding half of z and 68 more units of z, which carry the

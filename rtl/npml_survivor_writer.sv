@@ -2,6 +2,7 @@ module npml_survivor_writer
   import npml_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   scan_en,
   input  logic                   rst_n,
   input  logic [SLOT_BITS-1:0]   tile_slot,
   input  logic [ENGINES-1:0]     surv_valid,
@@ -36,6 +37,7 @@ module npml_survivor_writer
   logic [1:0]             notice_state;
   logic [SLOT_BITS-1:0]   notice_slot;
   logic [WORDS-1:0]       notice_valid;
+  logic                   notice_clk;
 
   // survivor row of each engine
   for (genvar engine = 0; engine < ENGINES; engine++) begin : g_engine
@@ -117,12 +119,20 @@ module npml_survivor_writer
 
   always_ff @(posedge clk) begin
     tb_valid <= rst_n && notice;
-    if (notice) begin
-      tb_engine <= notice_engine;
-      tb_state <= notice_state;
-      tb_slot <= notice_slot + tile_slot;
-      tb_word_valid <= 3'(notice_valid);
-    end
+  end
+
+  clock_gate u_gate_notice (
+    .clk        (clk),
+    .enable     (notice),
+    .test_enable(scan_en),
+    .gated_clk  (notice_clk)
+  );
+
+  always_ff @(posedge notice_clk) begin
+    tb_engine <= notice_engine;
+    tb_state <= notice_state;
+    tb_slot <= notice_slot + tile_slot;
+    tb_word_valid <= 3'(notice_valid);
   end
 
   // verilator lint_off TICKCOUNT

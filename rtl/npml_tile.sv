@@ -114,6 +114,7 @@ module npml_tile
   // sample windows
   npml_window_writer u_window_writer (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_n),
     .sample     (sout_sample),
     .next_block (next_block),
@@ -128,6 +129,7 @@ module npml_tile
 
   npml_window_reader u_window_reader (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst_n        (rst_n),
     .block_select (block_select),
     .word_capture (word_capture),
@@ -153,6 +155,7 @@ module npml_tile
   for (genvar engine = 0; engine < ENGINES; engine++) begin : g_engine
     npml_engine u_engine (
       .clk       (clk),
+      .scan_en   (scan_en),
       .rst_n     (engine_rst_n[engine]),
       .row_load  (row_load[engine]),
       .row_data  (row_data[engine]),
@@ -170,6 +173,7 @@ module npml_tile
   // survivor rows and block-done notice
   npml_survivor_writer u_survivor_writer (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst_n        (rst_n),
     .tile_slot    (tile_slot),
     .surv_valid   (surv_valid),

@@ -4,6 +4,7 @@ module npml_window_reader
   localparam int ENGINE_PAIRS = (ENGINES + 1) / 2
 ) (
   input  logic                    clk,
+  input  logic                    scan_en,
   input  logic                    rst_n,
   input  logic [ENGINES-1:0]      block_select,
   input  logic [WORDS+1:0]        word_capture,
@@ -53,6 +54,8 @@ module npml_window_reader
 
   logic                 odd_block;
   logic [TAP_SET_BITS-1:0] tap [2];
+  logic                 swin0_raddr_clk;
+  logic                 swin1_raddr_clk;
 
   // engine contexts
   for (genvar engine = 0; engine < ENGINES; engine++) begin : g_engine
@@ -63,7 +66,10 @@ module npml_window_reader
     logic [ROW_INDEX_BITS-1:0] row;
     logic [ROW_INDEX_BITS-1:0] row_now;
     logic                      row_valid;
+    logic                      block_end;
     logic [WORDS+1:0]          word_valid;
+    logic                      row_clk;
+    logic                      payload_clk;
 
     always_comb begin
       active[engine] = row_tick[PAIR] && (running || block_start[engine]);
@@ -78,6 +84,7 @@ module npml_window_reader
       first[engine] = row_now == '0;
       macro[engine] = row_now[0] ^ SWAPPED;
       address[engine] = ADDR_BITS'(engine * WINDOW_BASE) + ADDR_BITS'(row_now[ROW_INDEX_BITS-1:1]);
+      block_end = active[engine] && row_now == ROW_INDEX_BITS'(WINDOW_ROWS - 1);
     end
 
     always_ff @(posedge clk) begin
@@ -96,18 +103,28 @@ module npml_window_reader
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (active[engine]) begin
-        row <= (row_now == ROW_INDEX_BITS'(WINDOW_ROWS - 1)) ? '0 : row_now + 1'b1;
-      end
+    clock_gate u_gate_row (
+      .clk        (clk),
+      .enable     (active[engine]),
+      .test_enable(scan_en),
+      .gated_clk  (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row <= (row_now == ROW_INDEX_BITS'(WINDOW_ROWS - 1)) ? '0 : row_now + 1'b1;
     end
 
     // the next block's payload words arrive before this block's notice,
     // so its valid bits move on when its last row is read
-    always_ff @(posedge clk) begin
-      if (active[engine] && row_now == ROW_INDEX_BITS'(WINDOW_ROWS - 1)) begin
-        payload_valid[engine] <= word_valid[WORDS:1];
-      end
+    clock_gate u_gate_payload_valid (
+      .clk        (clk),
+      .enable     (block_end),
+      .test_enable(scan_en),
+      .gated_clk  (payload_clk)
+    );
+
+    always_ff @(posedge payload_clk) begin
+      payload_valid[engine] <= word_valid[WORDS:1];
     end
 
     // blocks of one engine follow back to back
@@ -145,12 +162,28 @@ module npml_window_reader
   always_ff @(posedge clk) begin
     swin0_ren <= read_enable[0];
     swin1_ren <= read_enable[1];
-    if (read_enable[0]) begin
-      swin0_raddr <= read_address[0];
-    end
-    if (read_enable[1]) begin
-      swin1_raddr <= read_address[1];
-    end
+  end
+
+  clock_gate u_gate_swin0_raddr (
+    .clk        (clk),
+    .enable     (read_enable[0]),
+    .test_enable(scan_en),
+    .gated_clk  (swin0_raddr_clk)
+  );
+
+  clock_gate u_gate_swin1_raddr (
+    .clk        (clk),
+    .enable     (read_enable[1]),
+    .test_enable(scan_en),
+    .gated_clk  (swin1_raddr_clk)
+  );
+
+  always_ff @(posedge swin0_raddr_clk) begin
+    swin0_raddr <= read_address[0];
+  end
+
+  always_ff @(posedge swin1_raddr_clk) begin
+    swin1_raddr <= read_address[1];
   end
 
   // verilator lint_off TICKCOUNT
@@ -212,9 +245,18 @@ module npml_window_reader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_capture[1]) begin
-      tap[odd_block] <= sample_tap;
+  for (genvar index = 0; index < 2; index++) begin : g_tap
+    logic tap_clk;
+
+    clock_gate u_gate_tap (
+      .clk        (clk),
+      .enable     (word_capture[1] && odd_block == 1'(index)),
+      .test_enable(scan_en),
+      .gated_clk  (tap_clk)
+    );
+
+    always_ff @(posedge tap_clk) begin
+      tap[index] <= sample_tap;
     end
   end
 

@@ -4,6 +4,7 @@ module npml_window_writer
   localparam int PHASE_BITS = $clog2(8 * WORDS)
 ) (
   input  logic                                clk,
+  input  logic                                scan_en,
   input  logic                                rst_n,
   input  logic [WORD_SAMPLES*SAMPLE_BITS-1:0] sample,
   input  logic [ENGINE_BITS-1:0]              next_block,
@@ -56,6 +57,8 @@ module npml_window_writer
   logic [ADDR_BITS-1:0] address;
   logic [ROW_BITS-1:0]  stage [WORDS][6];
   logic [ROW_BITS-1:0]  lane_row [2];
+  logic                 swin0_write_clk;
+  logic                 swin1_write_clk;
 
   // controls of the next pair
   always_ff @(posedge clk) begin
@@ -84,13 +87,20 @@ module npml_window_writer
     address <= ADDR_BITS'(next_block * WINDOW_BASE) + ADDR_BITS'(next_phase);
   end
 
-  // staging
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < WORDS; index++) begin
-      for (int position = 0; position < 6; position++) begin
-        if (capture[index][position]) begin
-          stage[index][position] <= sample[ROW_BITS*position +: ROW_BITS];
-        end
+  // staging, one gate per row
+  for (genvar index = 0; index < WORDS; index++) begin : g_stage
+    for (genvar position = 0; position < 6; position++) begin : g_position
+      logic stage_clk;
+
+      clock_gate u_gate_stage (
+        .clk        (clk),
+        .enable     (capture[index][position]),
+        .test_enable(scan_en),
+        .gated_clk  (stage_clk)
+      );
+
+      always_ff @(posedge stage_clk) begin
+        stage[index][position] <= sample[ROW_BITS*position +: ROW_BITS];
       end
     end
   end
@@ -114,12 +124,30 @@ module npml_window_writer
   always_ff @(posedge clk) begin
     swin0_wen <= rst_n && pair_valid;
     swin1_wen <= rst_n && pair_valid;
-    if (pair_valid) begin
-      swin0_waddr <= address;
-      swin1_waddr <= address;
-      swin0_wdata <= swap ? lane_row[1] : lane_row[0];
-      swin1_wdata <= swap ? lane_row[0] : lane_row[1];
-    end
+  end
+
+  clock_gate u_gate_swin0_write (
+    .clk        (clk),
+    .enable     (pair_valid),
+    .test_enable(scan_en),
+    .gated_clk  (swin0_write_clk)
+  );
+
+  clock_gate u_gate_swin1_write (
+    .clk        (clk),
+    .enable     (pair_valid),
+    .test_enable(scan_en),
+    .gated_clk  (swin1_write_clk)
+  );
+
+  always_ff @(posedge swin0_write_clk) begin
+    swin0_waddr <= address;
+    swin0_wdata <= swap ? lane_row[1] : lane_row[0];
+  end
+
+  always_ff @(posedge swin1_write_clk) begin
+    swin1_waddr <= address;
+    swin1_wdata <= swap ? lane_row[0] : lane_row[1];
   end
 
 endmodule
