@@ -3,6 +3,7 @@ module npml_adaptation
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
 
   // verilator lint_off UNUSEDSIGNAL
   input  logic [SAMPLE_BITS*WORD_SAMPLES-1:0]  stream_sample,
@@ -71,13 +72,19 @@ module npml_adaptation
 
   // samples 45 to 47 of every eighth word
   logic [HELD_BITS-1:0] held [DELAY_ENTRIES];
+  logic                 capture_clk;
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      held[0] <= stream_sample[HELD_LSB +: HELD_BITS];
-      for (int i = 1; i < DELAY_ENTRIES; i++) begin
-        held[i] <= held[i-1];
-      end
+  clock_gate u_gate_capture (
+    .clk        (clk),
+    .enable     (capture),
+    .test_enable(scan_en),
+    .gated_clk  (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    held[0] <= stream_sample[HELD_LSB +: HELD_BITS];
+    for (int i = 1; i < DELAY_ENTRIES; i++) begin
+      held[i] <= held[i-1];
     end
   end
 
@@ -112,12 +119,10 @@ module npml_adaptation
 
   assign oldest = held[DELAY_ENTRIES-1];
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      error45 <= symbol_error(oldest[7:0], decisions[3:2], alpha_term[decisions[1:0]]);
-      error46 <= symbol_error(oldest[15:8], decisions[5:4], alpha_term[decisions[3:2]]);
-      error47 <= symbol_error(oldest[23:16], decisions[7:6], alpha_term[decisions[5:4]]);
-    end
+  always_ff @(posedge capture_clk) begin
+    error45 <= symbol_error(oldest[7:0], decisions[3:2], alpha_term[decisions[1:0]]);
+    error46 <= symbol_error(oldest[15:8], decisions[5:4], alpha_term[decisions[3:2]]);
+    error47 <= symbol_error(oldest[23:16], decisions[7:6], alpha_term[decisions[5:4]]);
   end
 
   // update window
@@ -250,11 +255,20 @@ module npml_adaptation
     return value[TAP_BITS-1:0];
   endfunction
 
-  always_ff @(posedge clk) begin
+  logic taps_clk;
+
+  clock_gate u_gate_taps (
+    .clk        (clk),
+    .enable     (!rst_n || tap_write),
+    .test_enable(scan_en),
+    .gated_clk  (taps_clk)
+  );
+
+  always_ff @(posedge taps_clk) begin
     if (!rst_n) begin
       p1 <= '0;
       p2 <= '0;
-    end else if (tap_write) begin
+    end else begin
       p1 <= saturate(tap_sum1, above1, below1);
       p2 <= saturate(tap_sum2, above2, below2);
     end

@@ -4,6 +4,7 @@ module npml_control
   input  logic                pclk,
   input  logic                presetn,
   input  logic                core_rst_n,
+  input  logic                scan_en,
 
   // verilator lint_off UNUSEDSIGNAL
   input  logic [11:0]         paddr,
@@ -260,21 +261,44 @@ module npml_control
   assign prdata = {6'b0, read_high, 6'b0, read_low} | (read_id ? ID_OUTSIDE : 32'b0);
 
   // held configuration
+  logic cfg_alpha_clk;
+  logic cfg_step_clk;
+
   always_ff @(posedge pclk) begin
     if (!ctrl_rst_n) begin
       cfg_freeze <= 1'b0;
+    end else if (config_start && is_ctrl) begin
+      cfg_freeze <= pwdata[0];
+    end
+  end
+
+  clock_gate u_gate_cfg_alpha (
+    .clk        (pclk),
+    .enable     (!ctrl_rst_n || (config_start && is_alpha)),
+    .test_enable(scan_en),
+    .gated_clk  (cfg_alpha_clk)
+  );
+
+  always_ff @(posedge cfg_alpha_clk) begin
+    if (!ctrl_rst_n) begin
       cfg_alpha <= '0;
+    end else begin
+      cfg_alpha <= pwdata[TAP_BITS-1:0];
+    end
+  end
+
+  clock_gate u_gate_cfg_step (
+    .clk        (pclk),
+    .enable     (!ctrl_rst_n || (config_start && is_step)),
+    .test_enable(scan_en),
+    .gated_clk  (cfg_step_clk)
+  );
+
+  always_ff @(posedge cfg_step_clk) begin
+    if (!ctrl_rst_n) begin
       cfg_step <= '0;
-    end else if (config_start) begin
-      if (is_ctrl) begin
-        cfg_freeze <= pwdata[0];
-      end
-      if (is_alpha) begin
-        cfg_alpha <= pwdata[TAP_BITS-1:0];
-      end
-      if (is_step) begin
-        cfg_step <= pwdata[3:0];
-      end
+    end else begin
+      cfg_step <= pwdata[3:0];
     end
   end
 

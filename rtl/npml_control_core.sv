@@ -3,6 +3,7 @@ module npml_control_core
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                cfg_req,
   input  logic [TAP_BITS-1:0] cfg_alpha,
@@ -72,11 +73,18 @@ module npml_control_core
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n && snap_take) begin
-      snap_p1 <= tap_p1;
-      snap_p2 <= tap_p2;
-    end
+  logic snap_clk;
+
+  clock_gate u_gate_snap (
+    .clk        (clk),
+    .enable     (rst_n && snap_take),
+    .test_enable(scan_en),
+    .gated_clk  (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    snap_p1 <= tap_p1;
+    snap_p2 <= tap_p2;
   end
 
 endmodule

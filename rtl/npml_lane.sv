@@ -529,6 +529,7 @@ module npml_lane
       .POSITION(k)
     ) u_traceback (
       .clk          (clk),
+      .scan_en      (scan_en),
       .stream_rst_n (stream_rst_n[k]),
       .stream_slot  (stream_slot[k]),
       .tb_valid     (tb_valid[k]),
@@ -582,6 +583,7 @@ module npml_lane
   npml_adaptation u_adaptation (
     .clk          (clk),
     .rst_n        (east_rst_n),
+    .scan_en      (scan_en),
     .stream_sample(stream_sample[TILES]),
     .stream_valid (stream_valid[TILES]),
     .stream_slot  (stream_slot[TILES]),
@@ -600,6 +602,7 @@ module npml_lane
   npml_control_core u_control_core (
     .clk       (clk),
     .rst_n     (east_rst_n),
+    .scan_en   (scan_en),
     .cfg_req   (cfg_req),
     .cfg_alpha (cfg_alpha),
     .cfg_step  (cfg_step),
@@ -621,6 +624,7 @@ module npml_lane
     .pclk      (pclk),
     .presetn   (presetn),
     .core_rst_n(rst_n),
+    .scan_en   (scan_en),
     .paddr     (paddr),
     .psel      (psel),
     .penable   (penable),

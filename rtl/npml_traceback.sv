@@ -4,6 +4,7 @@ module npml_traceback
   parameter int POSITION = 0
 ) (
   input  logic                      clk,
+  input  logic                      scan_en,
   input  logic                      stream_rst_n,
   input  logic [SLOT_BITS-1:0]      stream_slot,
   input  logic                      tb_valid,
@@ -118,9 +119,20 @@ module npml_traceback
     end
   end
 
-  always_ff @(posedge clk) begin
+  // One gate serves the entries of all engines. A gate for each engine would give the array a
+  // write clock per entry, which the unit proofs and the mutant check cannot map to flops.
+  logic notice_clk;
+
+  clock_gate u_gate_notice (
+    .clk        (clk),
+    .enable     (tb_valid),
+    .test_enable(scan_en),
+    .gated_clk  (notice_clk)
+  );
+
+  always_ff @(posedge notice_clk) begin
     for (int engine = 0; engine < ENGINES; engine++) begin
-      if (tb_valid && tb_engine == ENGINE_BITS'(engine)) begin
+      if (tb_engine == ENGINE_BITS'(engine)) begin
         end_state[engine] <= tb_state;
         word_valid[engine] <= tb_word_valid[WORDS-1:0];
       end
@@ -161,17 +173,37 @@ module npml_traceback
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic read_clk;
+  logic read_engine_clk;
+
+  clock_gate u_gate_read (
+    .clk        (clk),
+    .enable     (read_start_q || read_run),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (read_start_q) begin
       read_first <= 1'b1;
       read_pair <= PAIR_BITS'(TOP_PAIR);
-      read_engine <= read_engine_q;
       surv_raddr <= ADDR_BITS'(read_engine_q * SURVIVOR_BASE + SURVIVOR_BASE - 1);
-    end else if (read_run) begin
+    end else begin
       read_first <= 1'b0;
       read_pair <= read_pair - 1'b1;
       surv_raddr <= surv_raddr - 1'b1;
     end
+  end
+
+  clock_gate u_gate_read_engine (
+    .clk        (clk),
+    .enable     (read_start_q),
+    .test_enable(scan_en),
+    .gated_clk  (read_engine_clk)
+  );
+
+  always_ff @(posedge read_engine_clk) begin
+    read_engine <= read_engine_q;
   end
 
   // macro read
@@ -188,12 +220,19 @@ module npml_traceback
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_run) begin
-      fetch_first <= read_first;
-      fetch_pair <= read_pair;
-      fetch_engine <= read_engine;
-    end
+  logic fetch_clk;
+
+  clock_gate u_gate_fetch (
+    .clk        (clk),
+    .enable     (read_run),
+    .test_enable(scan_en),
+    .gated_clk  (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    fetch_first <= read_first;
+    fetch_pair <= read_pair;
+    fetch_engine <= read_engine;
   end
 
   // survivor rows
@@ -215,14 +254,21 @@ module npml_traceback
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_run) begin
-      row_first <= fetch_first;
-      row_pair <= fetch_pair;
-      row_engine <= fetch_engine;
-      even_row <= row_swap ? surv1_rdata : surv0_rdata;
-      odd_row <= row_swap ? surv0_rdata : surv1_rdata;
-    end
+  logic row_clk;
+
+  clock_gate u_gate_row (
+    .clk        (clk),
+    .enable     (fetch_run),
+    .test_enable(scan_en),
+    .gated_clk  (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_first <= fetch_first;
+    row_pair <= fetch_pair;
+    row_engine <= fetch_engine;
+    even_row <= row_swap ? surv1_rdata : surv0_rdata;
+    odd_row <= row_swap ? surv0_rdata : surv1_rdata;
   end
 
   // half maps: the upper half gives symbols 6 to 3 from the state at the
@@ -273,17 +319,24 @@ module npml_traceback
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_run) begin
-      map_first <= row_first;
-      map_pair <= row_pair;
-      map_engine <= row_engine;
-      for (int state = 0; state < 4; state++) begin
-        even_upper[state] <= trace_upper(even_row, 2'(state));
-        even_lower[state] <= trace_lower(even_row, 2'(state));
-        odd_upper[state] <= trace_upper(odd_row, 2'(state));
-        odd_lower[state] <= trace_lower(odd_row, 2'(state));
-      end
+  logic map_clk;
+
+  clock_gate u_gate_map (
+    .clk        (clk),
+    .enable     (row_run),
+    .test_enable(scan_en),
+    .gated_clk  (map_clk)
+  );
+
+  always_ff @(posedge map_clk) begin
+    map_first <= row_first;
+    map_pair <= row_pair;
+    map_engine <= row_engine;
+    for (int state = 0; state < 4; state++) begin
+      even_upper[state] <= trace_upper(even_row, 2'(state));
+      even_lower[state] <= trace_lower(even_row, 2'(state));
+      odd_upper[state] <= trace_upper(odd_row, 2'(state));
+      odd_lower[state] <= trace_lower(odd_row, 2'(state));
     end
   end
 
@@ -337,20 +390,23 @@ module npml_traceback
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (map_run) begin
-      pair_first <= map_first;
-      pair_payload <= map_pair == PAIR_BITS'(PAYLOAD_PAIRS - 1);
-      pair_map <= next_pair_map;
-      pair_entry <= HELD_BITS'(map_engine % ENGINE_BITS'(HELD));
-      pair_select <= next_select;
-      for (int engine = 0; engine < ENGINES; engine++) begin
-        if (map_engine == ENGINE_BITS'(engine)) begin
-          block_end <= end_state[engine];
-          block_valid <= word_valid[engine];
-        end
-      end
-    end
+  logic pair_clk;
+
+  clock_gate u_gate_pair (
+    .clk        (clk),
+    .enable     (map_run),
+    .test_enable(scan_en),
+    .gated_clk  (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_first <= map_first;
+    pair_payload <= map_pair == PAIR_BITS'(PAYLOAD_PAIRS - 1);
+    pair_map <= next_pair_map;
+    pair_entry <= HELD_BITS'(map_engine % ENGINE_BITS'(HELD));
+    pair_select <= next_select;
+    block_end <= end_state[map_engine];
+    block_valid <= word_valid[map_engine];
   end
 
   // chain resolution
@@ -382,27 +438,37 @@ module npml_traceback
   end
 
   // held words
-  logic [WORD_BITS-1:0]   held_word [HELD][WORDS];
-  logic [WORDS-1:0]       held_valid [HELD];
+  logic [HELD-1:0][WORDS-1:0][WORD_BITS-1:0] held_word;
+  logic [HELD-1:0][WORDS-1:0] held_valid;
   logic [HELD-1:0]        held_run;
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < HELD; entry++) begin
-      for (int word = 0; word < WORDS; word++) begin
-        for (int part = 0; part < 3; part++) begin
-          if (pair_run && pair_select[(entry*WORDS+word)*3+part]) begin
-            held_word[entry][word][32*part +: 32] <= chunk;
-          end
-        end
+  for (genvar entry = 0; entry < HELD; entry++) begin : g_held
+    logic held_valid_clk;
+
+    for (genvar third = 0; third < 3 * WORDS; third++) begin : g_third
+      logic held_word_clk;
+
+      clock_gate u_gate_held_word (
+        .clk        (clk),
+        .enable     (pair_run && pair_select[entry*WORDS*3+third]),
+        .test_enable(scan_en),
+        .gated_clk  (held_word_clk)
+      );
+
+      always_ff @(posedge held_word_clk) begin
+        held_word[entry][third/3][32*(third%3) +: 32] <= chunk;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < HELD; entry++) begin
-      if (pair_run && pair_payload && pair_entry == HELD_BITS'(entry)) begin
-        held_valid[entry] <= block_valid;
-      end
+    clock_gate u_gate_held_valid (
+      .clk        (clk),
+      .enable     (pair_run && pair_payload && pair_entry == HELD_BITS'(entry)),
+      .test_enable(scan_en),
+      .gated_clk  (held_valid_clk)
+    );
+
+    always_ff @(posedge held_valid_clk) begin
+      held_valid[entry] <= block_valid;
     end
   end
 

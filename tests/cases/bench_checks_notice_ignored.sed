@@ -1,1 +1,1 @@
-s/^      if (tb_valid \&\& tb_engine == ENGINE_BITS'(engine)) begin$/      if (tb_valid) begin/
+s/^      if (tb_engine == ENGINE_BITS'(engine)) begin$/      if (tb_valid) begin/

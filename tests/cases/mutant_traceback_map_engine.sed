@@ -1,3 +1,6 @@
-/^      map_engine <= row_engine;$/d
-/^    if (row_run) begin$/i\
-    map_engine <= row_engine;
+/^    map_engine <= row_engine;$/d
+/^  always_ff @(posedge map_clk) begin$/i\
+  always_ff @(posedge clk) begin\
+    map_engine <= row_engine;\
+  end\
+

@@ -1,1 +1,1 @@
-/^      map_engine <= row_engine;$/d
+/^    map_engine <= row_engine;$/d
