@@ -405,8 +405,14 @@ module npml_traceback
     pair_map <= next_pair_map;
     pair_entry <= HELD_BITS'(map_engine % ENGINE_BITS'(HELD));
     pair_select <= next_select;
-    block_end <= end_state[map_engine];
-    block_valid <= word_valid[map_engine];
+    block_end <= '0;
+    block_valid <= '0;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (map_engine == ENGINE_BITS'(engine)) begin
+        block_end <= end_state[engine];
+        block_valid <= word_valid[engine];
+      end
+    end
   end
 
   // chain resolution
