@@ -20,8 +20,11 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 # shift mode: every scan flop takes its scan input
+# The enable is held at the scan flops' own pins and left free at the clock gates, because a gate
+# whose test enable is held at 1 passes no clock in the timer and would leave its flops untimed.
 if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 }
 
 # on-chip variation

@@ -14,7 +14,7 @@ $(TILE_ROUTE)/3_placed.odb: build/tile/3_placed.def
 	mkdir -p $(@D)
 	cp build/tile/3_placed.odb $@
 
-$(TILE_ROUTE)/4_cts.odb: $(TILE_ROUTE)/3_placed.odb flow/tile_cts.tcl $(ROUTE_COMMON)
+$(TILE_ROUTE)/4_cts.odb: $(TILE_ROUTE)/3_placed.odb flow/tile_cts.tcl flow/clock_gates.tcl flow/queries.tcl $(ROUTE_COMMON)
 	$(call layout,flow/tile_cts.tcl,$(TILE_ROUTE)/4_cts.log,ROUTE_HOOKS=$(ROUTE_HOOKS))
 
 $(TILE_ROUTE)/5_2_route.odb: $(TILE_ROUTE)/4_cts.odb flow/tile_route.tcl $(ROUTE_COMMON)
@@ -60,7 +60,7 @@ $(LANE_ROUTE)/3_placed.odb: build/lane/3_placed.def
 	mkdir -p $(@D)
 	cp build/lane/3_placed.odb $@
 
-$(LANE_ROUTE)/4_cts.odb: $(LANE_ROUTE)/3_placed.odb flow/lane_cts.tcl flow/lane_spine_report.tcl flow/queries.tcl $(LANE_ROUTE_COMMON)
+$(LANE_ROUTE)/4_cts.odb: $(LANE_ROUTE)/3_placed.odb flow/lane_cts.tcl flow/lane_spine_report.tcl flow/queries.tcl flow/clock_gates.tcl $(LANE_ROUTE_COMMON)
 	$(call layout,flow/lane_cts.tcl,$(LANE_ROUTE)/4_cts.log,ROUTE_HOOKS=$(ROUTE_HOOKS))
 
 $(LANE_ROUTE)/5_2_route.odb: $(LANE_ROUTE)/4_cts.odb flow/lane_route.tcl $(LANE_ROUTE_COMMON)

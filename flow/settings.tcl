@@ -49,7 +49,12 @@ set tile_m6_spacing 0.096
 set tile_m6_pitch 8.64
 set tile_m6_offset 2.16
 set tile_m6_north_offset 135.312
-set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DHL* DLL*}
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*DC_ASAP7* DHL* DLL*}
+
+# clock tree
+# A register gate drives no more flops than a leaf buffer of the tree, with a drive for its load.
+set gate_most_sinks 24
+set gate_sizes {8 ICGx2_ASAP7_75t_SL 16 ICGx3_ASAP7_75t_SL 24 ICGx4_ASAP7_75t_SL}
 set tile_row_y 0.0
 set grid_step 2.16
 set lane_m5_width 0.12

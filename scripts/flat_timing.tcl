@@ -294,6 +294,29 @@ foreach class $classes {
   }
 }
 
+# every register clocked
+# A clock gate whose test enable is held at 1 passes no clock in the timer, so its flops would
+# drop out of every check unseen. The registers that a clock reaches must be all of them.
+set flops {}
+foreach cell [get_cells -hierarchical -filter "is_sequential == 1"] {
+  if {[get_property $cell is_memory] || [string match ICG* [get_property $cell ref_name]]} continue
+  dict set flops [get_full_name $cell] 1
+}
+set clocked 0
+foreach cell [all_registers -cells -edge_triggered -clock [all_clocks]] {
+  if {[dict exists $flops [get_full_name $cell]]} {
+    incr clocked
+  }
+}
+note "Registers: [dict size $flops], reached by a clock: $clocked"
+note
+if {[dict size $flops] == 0} {
+  stop "no register found"
+}
+if {$clocked != [dict size $flops]} {
+  lappend reasons "[expr {[dict size $flops] - $clocked}] registers without a clock"
+}
+
 # clock insertion
 # Each sink counts midway between its early and late arrival of the rising edge, as the port
 # budgets do. The largest insertion is the late arrival.
