@@ -2,6 +2,7 @@
   "top": "npml_tile",
   "files": [
     "rtl/npml_pkg.sv",
+    "rtl/lib/clock_gate.sv",
     "rtl/npml_stream_reg.sv",
     "rtl/npml_tile_schedule.sv",
     "rtl/npml_window_writer.sv",
@@ -29,7 +30,6 @@
   "bench": {
     "top": "npml_lane_tb",
     "files": [
-      "rtl/lib/clock_gate.sv",
       "rtl/lib/sync_2ff.sv",
       "rtl/lib/reset_sync.sv",
       "rtl/lib/sram_1r1w_128x64.sv",

@@ -44,12 +44,20 @@ module npml_survivor_writer
     localparam bit SWAPPED = SWAP_ODD && (engine % 2 == 1);
 
     logic [ROW_INDEX_BITS-1:0] row;
+    logic                      row_clk;
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
+    clock_gate u_gate_row (
+      .clk        (clk),
+      .enable     (!rst_n || surv_valid[engine]),
+      .test_enable(scan_en),
+      .gated_clk  (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      if (!rst_n || surv_last[engine]) begin
         row <= '0;
-      end else if (surv_valid[engine]) begin
-        row <= surv_last[engine] ? '0 : row + 1'b1;
+      end else begin
+        row <= row + 1'b1;
       end
     end
 
