@@ -11,6 +11,11 @@ source $platform/setRC.tcl
 set_dont_use $layout_dont_use
 
 # global placement
+# The window writer's staged rows pack into the tile's middle, where the vertical tracks run
+# short by one or two in a few gcells, so each of its cells keeps a site free beside it.
+if {$design eq "npml_tile"} {
+  set_placement_padding -left 1 -instances [get_cells u_window_writer/*]
+}
 global_placement -timing_driven -density $density
 write_db build/$level/2_global.odb
 

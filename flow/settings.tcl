@@ -1,7 +1,7 @@
 # floorplan
 set site asap7sc7p5t
 set row_height 0.270
-set tile_width 94.608
+set tile_width 90.72
 set tile_height 136.08
 set tile_utilization 0.68
 set channel 9.504

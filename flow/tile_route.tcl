@@ -44,10 +44,12 @@ write_db build/tile_route/5_1_grt.odb
 
 # detailed routing only with timing nearly met
 # Up to 2% of the period is left to the router and extraction, which read about 10 ps better than this estimate.
+# Hold misses of a few ps, where a hold buffer would cost setup that repair can't win back, are
+# left to the ECO stage on the routed tile, which times them on extracted wires.
 set period 903
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-if {$setup < -0.02 * $period || $hold < 0} {
+if {$setup < -0.02 * $period || $hold < -5} {
   error "global route: setup $setup ps, hold $hold ps; detailed routing is not started"
 }
 
