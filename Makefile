@@ -98,7 +98,7 @@ check-floorplan: $(TILE_LAST).def $(LANE_LAST).def
 	LEVEL=tile DEF=$(TILE_LAST).def openroad -no_splash -exit scripts/check_floorplan.tcl
 	LEVEL=lane DEF=$(LANE_LAST).def openroad -no_splash -exit scripts/check_floorplan.tcl
 
-checks: check-floorplan $(TILE_VIEWS)/npml_tile.lef
+checks: check-floorplan $(TILE_VIEWS)/npml_tile.lef $(TILE_LAST).v $(LANE_LAST).v doc/spec.rst
 	tclsh scripts/slvt_share.tcl $(TILE_LAST).def $(LANE_LAST).def
 	tclsh scripts/hold_area.tcl $(TILE_LAST).def $(LANE_LAST).def
 	tclsh scripts/pin_alignment.tcl $(TILE_VIEWS)/npml_tile.lef
@@ -107,6 +107,19 @@ checks: check-floorplan $(TILE_VIEWS)/npml_tile.lef
 	if python3 scripts/bumps.py $(LANE_LAST).def build/lane_route/bumps_moved.toml $(TILE_VIEWS)/npml_tile.lef --check \
 	  > /dev/null 2>&1; then echo "bump check passed a moved bump"; exit 1; fi
 	echo "bump check fails on a moved bump, as it must"
+	tclsh scripts/gating_check.tcl tile $(TILE_LAST).v build/synth/npml_tile/stages/ladder.txt doc/spec.rst \
+	  > build/tile_route/gating.log || { grep -v '^  ' build/tile_route/gating.log; exit 1; }
+	tail -1 build/tile_route/gating.log
+	tclsh scripts/gating_check.tcl lane $(LANE_LAST).v build/synth/npml_lane/stages/ladder.txt doc/spec.rst \
+	  > build/lane_route/gating.log || { grep -v '^  ' build/lane_route/gating.log; exit 1; }
+	tail -1 build/lane_route/gating.log
+	sed -f tests/cases/gating_unlisted.sed doc/spec.rst > build/lane_route/spec_unlisted.rst
+	if tclsh scripts/gating_check.tcl tile $(TILE_LAST).v build/synth/npml_tile/stages/ladder.txt build/lane_route/spec_unlisted.rst \
+	  > build/lane_route/gating_unlisted.log 2>&1 \
+	  && tclsh scripts/gating_check.tcl lane $(LANE_LAST).v build/synth/npml_lane/stages/ladder.txt build/lane_route/spec_unlisted.rst \
+	  >> build/lane_route/gating_unlisted.log 2>&1; then echo "gating check passed an unlisted group"; exit 1; fi
+	grep '^FAIL: group .* not listed' build/lane_route/gating_unlisted.log
+	echo "gating check fails on an unlisted group, as it must"
 
 # placement pictures for the documents
 pictures: $(TILE_LAST).def $(LANE_LAST).def

@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second reading of the plan added the
-cases S1 to S4, and the change of the clock spine's layer when the top was
-first routed was reviewed as case S5. Each row gives the failing case, its severity, the fix now in
+cases S1 to S4, the change of the clock spine's layer when the top was
+first routed was reviewed as case S5, and the register clock gating of
+release 1.1 as cases G1 to G5. Each row gives the failing case, its severity, the fix now in
 the specification and the test or run that covers it. Bench runs are named by
 their plusargs in the testbench ``tb/npml_lane_tb.sv``.
 
@@ -187,3 +188,58 @@ Findings
        tile position, at double width and spacing. M7 takes the drops.
      - Flat timing of ``route-lane``: skew and insertion over the whole
        domain and the local budget by position (``make flat-timing``).
+   * - G1
+     - The first estimate of the saving counted every load-enable flop as
+       stopped in every cycle. At 8 engines the window writer's ports load
+       in 12 of 24 cycles and the traceback's stages in 11 or 12 of 24, and
+       narrow groups stay ungated, so the lane lands near 411 to 415 mW, not
+       405.
+     - high
+     - The saving is derived group by group as (1 - enable duty) times the
+       flops' clock-pin power, with the duties read from the release 1.0
+       workload, and the lane's target is 415 mW.
+     - Sign-off power of both levels by class, before and after, beside the
+       derivation in the specification (``runs/signoff-4.rst``).
+   * - G2
+     - In mode ``shift`` the timer passes no clock through a gate whose test
+       enable is held at 1, so about 26,000 of the 85,644 core sinks would be
+       unclocked and their shift hold unchecked.
+     - high
+     - The shift constraints hold ``scan_en`` at the scan flops' SE pins,
+       found by query, and leave the gates' test enable free.
+     - Sign-off slack in mode ``shift`` at FF at both levels, and flat
+       timing's count of registers reached by a clock against all registers
+       in both modes (``make flat-timing``, which also fails with the enable
+       held at the port).
+   * - G3
+     - The wrapper's x1 gate takes 93 ps at SS into 11.5 fF, which would
+       put a gated tile flop near 675 ps of insertion and the domain's skew
+       near 122 ps, and split a tile's port flops by about 41 ps against the
+       30 ps local budget.
+     - high
+     - Before the tree is built each gate is copied on its own enable until
+       no copy drives more than 24 flops, each copy stands among its flops
+       and is sized for its load, and the tree takes the gates' clock pins as
+       sinks ahead of the free flops by the gates' delay.
+     - Flat timing's insertion, skew and local skew at SS and FF, and the
+       table of gate loads and delays in ``runs/route-tile-3.rst``.
+   * - G4
+     - Three groups of the first list load every cycle: the engine's sample
+       row, the ACS survivor assembly and the window reader's row registers.
+       Gated by ``row_load`` or ``surv_valid``, they would whiten stale
+       samples or write stale survivor bytes.
+     - medium
+     - The groups are taken from the release 1.0 netlist's load-enable
+       registers, and registers that load every cycle stay on the free clock.
+     - The release 1.0 testbench, unchanged, on the RTL and the netlists
+       (sign-off bench and gatesim), and the specification's table of gated
+       and ungated groups, which ``make checks`` holds the final netlists to.
+   * - G5
+     - Survivor terms and taps, loaded once a block, feed the engine's
+       one-cycle candidate path. Launched about 93 ps late through an x1
+       gate, that path would lose its margin, since the tile's worst setup
+       slack was +9.8 ps.
+     - medium
+     - Gated flops arrive with the free ones (G3).
+     - Sign-off setup at SS for the tile, and the worst paths launched from
+       gated flops beside the free ones in ``runs/route-tile-3.rst``.

@@ -454,3 +454,140 @@ chains invert at each flip-flop.
 
 Each macro port's clock is gated by its enable through the clock-gate
 wrapper, whose test enable is ``scan_en``.
+
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Every register that keeps its value between loads is clocked through the
+clock-gate wrapper, one gate for each group of registers that share a load
+condition, and has no hold term on its D input. A gated register loads on
+every edge that its gate passes, so the enable alone decides what it holds.
+The enable is the load condition, or the register's own synchronous reset
+where it has one, so a gated register still takes its reset. The test enable
+is ``scan_en``, so every gated flop shifts. Gate instances are named
+``u_gate_`` and the group that they serve. Registers that load in every cycle
+stay on the free clock whatever their RTL looks like: the engine's sample row,
+the ACS survivor assembly, the survivor writer's data, the window reader's
+read row, the trellis metrics and candidates, the stream hops and the input,
+feeder and output stages.
+
+The groups were taken from the registers that synthesis of release 1.0 built
+with an enable. Duty is the share of cycles in which the group loads at 8
+engines.
+
+.. table:: Gated groups of the tile
+
+   ===============  ==============================================  =====  ===========================  =========
+   Unit             Registers                                       Flops  Enable                       Duty
+   ===============  ==============================================  =====  ===========================  =========
+   window writer    ``stage`` (18 rows, one gate each)              1,152  ``capture`` of the row       1 or 2/24
+   window writer    ``swin0_waddr``, ``swin0_wdata``                   71  ``pair_valid``               12/24
+   window writer    ``swin1_waddr``, ``swin1_wdata``                   71  ``pair_valid``               12/24
+   window reader    ``row`` (one gate an engine)                       40  ``active`` of the engine     1/8
+   window reader    ``payload_valid`` (one gate an engine)             24  last row of a block          1/192
+   window reader    ``swin0_raddr``, ``swin1_raddr``                   14  ``read_enable`` of the port  1/2
+   window reader    ``tap`` (two sets)                                 94  ``word_capture[1]`` by set   1/48
+   engine           ``row_index``, ``sample_erased``                   48  ``row_load``                 1/8
+   engine           ``held_tap``, whitening ``p1``, ``p2``, ``c1``    376  ``block_start``              1/192
+   engine           branch unit's ``survivor_term``                   768  ``terms_load``               1/192
+   survivor writer  ``row`` (one gate an engine)                       40  ``surv_valid`` or reset      1/8
+   survivor writer  ``tb_engine``, ``tb_slot``, ``tb_state``,          17  ``notice``                   1/24
+                    ``tb_word_valid``
+   ===============  ==============================================  =====  ===========================  =========
+
+.. table:: Gated groups of the top, counts over the eight positions
+
+   ============  ===============================================  =====  ===================================  =====
+   Unit          Registers                                        Flops  Enable                               Duty
+   ============  ===============================================  =====  ===================================  =====
+   traceback     read stage: ``read_first``, ``read_pair``,          96  read start or ``read_run``           12/24
+                 ``surv_raddr``
+   traceback     ``read_engine``                                     32  read start                           1/24
+   traceback     fetch stage                                         72  ``read_run``                         11/24
+   traceback     row stage, ``even_row``, ``odd_row``             1,096  ``fetch_run``                        11/24
+   traceback     map stage and its four halves                    1,096  ``row_run``                          11/24
+   traceback     pair stage, ``pair_map``, ``pair_select``,       1,160  ``map_run``                          11/24
+                 block end and valid
+   traceback     ``held_word`` (a gate for each third of a word)  2,304  ``pair_run`` and the third's select  1/24
+   traceback     ``held_valid``                                      24  payload pair of entry 0              1/24
+   traceback     notice: ``end_state``, ``word_valid``              320  ``tb_valid``                         1/24
+   adaptation    delay line ``held``, ``error45`` to ``error47``    753  ``capture``                          1/8
+   adaptation    taps ``p1``, ``p2``                                 20  tap write or reset                   1/8
+   control core  tap snapshot ``snap_p1``, ``snap_p2``               20  snapshot take                        rare
+   control       ``cfg_alpha``, ``cfg_step`` (``pclk``)              14  register write or reset              rare
+   ============  ===============================================  =====  ===================================  =====
+
+The notice registers keep a select for their engine behind the gate, since
+each engine's entry loads only when its own notice arrives.
+
+Before each level's clock tree is built, every gate is copied on its own
+enable until no copy drives more than 24 flops, the load of a leaf buffer of
+the tree, and each copy is placed at the middle of its flops with a drive for
+its load (ICGx2 up to 8 flops, ICGx3 up to 16, ICGx4 up to 24, all SLVT like
+the tree's buffers). The tree takes the gates' clock pins as sinks and
+balances them ahead of the free flops by the gates' own delay, so gated and
+free flops arrive together within the insertion shares of 280 ps (tile) and
+320 ps (top).
+
+In mode ``shift`` the constraints hold ``scan_en`` at the SE pins of the scan
+flops, found by query, and leave it free at the gates' test enable. A gate
+whose test enable is held at 1 passes no clock in the timer, which would leave
+every gated flop and the macros' read data untimed in that mode.
+
+Ungated load-enable registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A group of fewer than three flops stays on its hold mux, because the gate's
+own clock pin takes about 1.46 uW at the workload against 1.27 uW for a flop's
+clock pin. So do the receiving registers of the two qualified crossings, whose
+qualifier selects the held data at the D pin as the crossing scheme states.
+The groups below keep a hold mux or a select on their D input. A group is a
+pattern over the RTL register names, in which ``[*]`` stands for any bit or
+generate index, and the count is that of the level's synthesis. ``make
+checks`` fails on a group on a hold mux that this table does not list, on a
+row that matches no such register and on a count that differs.
+
+==============================================  =====  =====  ===========================================
+Register group                                  Level  Flops  Reason
+==============================================  =====  =====  ===========================================
+``u_schedule/age[*]``                           tile       3  count that stops 7 cycles after reset, in
+                                                              a unit that has no gate (see below)
+``u_window_reader/g_engine[*].running``         tile       8  one flop an engine
+``u_window_reader/g_engine[*].word_valid[*]``   tile      40  each bit loads on its own word's capture,
+                                                              five one-flop conditions an engine
+``g_position[*].u_traceback.end_state[*][*]``   lane     128  behind the notice gate (``tb_valid``), with
+                                                              the select of its engine kept
+``g_position[*].u_traceback.word_valid[*][*]``  lane     192  behind the notice gate (``tb_valid``), with
+                                                              the select of its engine kept
+``g_position[*].u_traceback.walk_state[*]``     lane      16  two flops a position
+``g_position[*].u_traceback.pending[*]``        lane      64  each bit its own engine's notice or read
+                                                              start, one-flop conditions
+``g_position[*].u_traceback.held_run``          lane       8  one flop a position
+``u_adaptation.update_pending``                 lane       1  one flop
+``u_control_core.alpha[*]``                     lane      10  receiver of the configuration crossing,
+                                                              loaded through its qualifier
+``u_control_core.step[*]``                      lane       4  receiver of the configuration crossing,
+                                                              loaded through its qualifier
+``u_control_core.freeze``                       lane       1  receiver of the configuration crossing,
+                                                              loaded through its qualifier
+``u_control_core.cfg_ack``                      lane       1  one flop
+``u_control_core.cfg_valid``                    lane       1  one flop
+``u_control_core.snap_ack``                     lane       1  one flop
+``u_control.read_low[*]``                       lane      10  receiver of the tap snapshot crossing,
+                                                              loaded through its qualifier
+``u_control.read_high[*]``                      lane      10  receiver of the tap snapshot crossing,
+                                                              loaded through its qualifier
+``u_control.read_error``                        lane       1  one flop
+``u_control.read_id``                           lane       1  one flop
+``u_control.cfg_freeze``                        lane       1  one flop
+``u_control.cfg_req``                           lane       1  one flop
+``u_control.snap_req``                          lane       1  one flop
+``u_control.state[*]``                          lane       3  its load condition is the whole next-state
+                                                              decode of the APB port, not a register or
+                                                              short logic
+==============================================  =====  =====  ===========================================
+
+The unit proofs of mutants read one unit at a time and take no clock gate,
+so the schedule, which one of them covers, keeps its saturating count
+ungated.
+

@@ -8,6 +8,10 @@ tile and then on the top, and then every own check. Its last line::
 
    signed off at both levels, own checks passed
 
+The clean clone had no copy of the locked limits beside it, so at both levels
+the lock check had nothing to compare and reported N/A. Its line is left out
+of the excerpts below.
+
 Tile
 ----
 
@@ -15,7 +19,6 @@ Tile
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    N/A   macros       the layout holds no macro
    PASS  placement    4 of 4 items passed, 47 s
@@ -54,7 +57,6 @@ Top
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    N/A   antenna      the kit has no antenna rules

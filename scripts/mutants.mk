@@ -38,6 +38,7 @@ endef
 .PHONY: mutant-proofs bench-checks
 
 # survivors of the top's mutant check that change no output of their unit
+# The proof steps every flop on one clock, so it takes units without clock gates only.
 mutant-proofs:
 	rm -rf $(MUTANT_DIR)/mutant_*
 	$(call mutant_copy,mutant_acs_difference_bit2,npml_engine_acs)
@@ -46,17 +47,11 @@ mutant-proofs:
 	$(call mutant_proven,mutant_schedule_sum_bit1,npml_tile_schedule)
 	$(call mutant_copy,mutant_feeder_remainder_bit3,npml_feeder)
 	$(call mutant_proven,mutant_feeder_remainder_bit3,npml_feeder)
-	$(call mutant_copy,mutant_traceback_map_engine,npml_traceback)
-	$(call mutant_proven,mutant_traceback_map_engine,npml_traceback,-G POSITION=6,map_engine)
 
 	$(call mutant_copy,mutant_feeder_remainder_bit0,npml_feeder)
 	if $(call mutant_prove,mutant_feeder_remainder_bit0,npml_feeder); then \
 	  echo "proof passed a mutant that changes the feeder"; exit 1; fi
 	grep -q 'Unproven .*block_start' $(MUTANT_DIR)/mutant_feeder_remainder_bit0/proof.log
-	$(call mutant_copy,mutant_traceback_map_engine_held,npml_traceback)
-	if $(call mutant_prove,mutant_traceback_map_engine_held,npml_traceback,-G POSITION=6,map_engine); then \
-	  echo "proof passed a traceback that never loads map_engine"; exit 1; fi
-	grep -q 'Unproven .*block_valid' $(MUTANT_DIR)/mutant_traceback_map_engine_held/proof.log
 	echo "mutant proofs fail on mutants that change an output, as they must"
 
 # Every bench run passes with the checks bound to the RTL, and each check fails where its

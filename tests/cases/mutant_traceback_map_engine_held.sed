@@ -1,1 +1,0 @@
-/^    map_engine <= row_engine;$/d
