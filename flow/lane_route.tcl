@@ -3,7 +3,7 @@ source flow/settings.tcl
 source flow/corners.tcl
 set reports build/lane_route/reports
 
-read_db build/lane_route/4_cts.odb
+read_db build/lane_route/4_even.odb
 set ::clock_tree_built 1
 read_sdc flow/npml_lane.sdc
 set_propagated_clock [all_clocks]

@@ -63,7 +63,10 @@ $(LANE_ROUTE)/3_placed.odb: build/lane/3_placed.def
 $(LANE_ROUTE)/4_cts.odb: $(LANE_ROUTE)/3_placed.odb flow/lane_cts.tcl flow/lane_spine_report.tcl flow/queries.tcl flow/clock_gates.tcl $(LANE_ROUTE_COMMON)
 	$(call layout,flow/lane_cts.tcl,$(LANE_ROUTE)/4_cts.log,ROUTE_HOOKS=$(ROUTE_HOOKS))
 
-$(LANE_ROUTE)/5_2_route.odb: $(LANE_ROUTE)/4_cts.odb flow/lane_route.tcl $(LANE_ROUTE_COMMON)
+$(LANE_ROUTE)/4_even.odb: $(LANE_ROUTE)/4_cts.odb flow/lane_tree_even.tcl $(LANE_ROUTE_COMMON)
+	$(call layout,flow/lane_tree_even.tcl,$(LANE_ROUTE)/4_even.log,ROUTE_HOOKS=$(ROUTE_HOOKS))
+
+$(LANE_ROUTE)/5_2_route.odb: $(LANE_ROUTE)/4_even.odb flow/lane_route.tcl $(LANE_ROUTE_COMMON)
 	$(call layout,flow/lane_route.tcl,$(LANE_ROUTE)/5_route.log,ROUTE_HOOKS=$(ROUTE_HOOKS))
 
 $(LANE_ROUTE)/6_final.def: $(LANE_ROUTE)/5_2_route.odb flow/lane_finish.tcl $(LANE_ROUTE_COMMON)
