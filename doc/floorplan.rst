@@ -18,78 +18,79 @@ estimates.
 Sizes from synthesis
 --------------------
 
-At 8 engines a tile synthesizes to 58,532 cells and 7,756.6 um2, of which
-9,473 cells are registers (run ``synth-8e``).
+At 8 engines a tile synthesizes to 53,228 cells and 7,339.7 um2, of which
+9,473 cells are registers and 73 are register clock gates (run
+``route-tile-3``). Release 1.0, whose registers held their values through
+hold muxes, gave 58,532 cells and 7,756.6 um2 (run ``synth-8e``).
 
 =========================  =====  ==========  ===============
 Unit                       Count  Cells each  Area each (um2)
 =========================  =====  ==========  ===============
-``npml_engine``            8      6,128       801.9
-``npml_window_writer``     1      4,998       728.2
-``npml_window_reader``     1      2,148       263.0
-``npml_survivor_writer``   1      1,216       166.0
+``npml_engine``            8      5,790       776.7
+``npml_window_writer``     1      2,608       531.5
+``npml_window_reader``     1      1,969       247.5
+``npml_survivor_writer``   1      1,185       163.4
 ``npml_stream_reg``        1      882         147.9
 ``npml_tile_schedule``     1      237         32.4
 ``npml_tile`` (glue)       1      27          3.6
 =========================  =====  ==========  ===============
 
-The engines are 84% of the tile. The window writer grew from 2,298 cells at
-12 engines to 4,998, because each block now spans three payload words. The top
-level synthesizes to 34,693 standard cells and 5,401.9 um2 besides the tiles
-and macros.
-
-Placed, a tile holds 60,182 logic cells and the top 52,797, so the lane holds
-534,253 placed cells (run ``place-8e``). The top's count includes about 18,000
-cells, nearly all buffers, that placement adds on the long buses of the band
-and the channels.
+The engines are 85% of the tile. The window writer lost half its cells with
+its hold muxes, since its 1,152 staged bits load once in 24 cycles. The top
+level synthesizes to 26,634 standard cells and 4,540.2 um2 besides the tiles
+and macros (34,607 and 5,398.4 in release 1.0).
 
 Tile outline
 ------------
 
-The tile's area is taken from the synthesized netlist at 68% utilization,
-which leaves the rest for the clock tree, hold buffers and later repair.
+The tile's area is taken from the placed netlist at 68% utilization, which
+leaves the rest for the clock tree, hold buffers and later repair. The placed
+area counts the scan flops and the repair of placement (run ``route-tile-3``).
+Release 1.1 derived the outline again, because without hold muxes the tile filled only
+64.9% of the release 1.0 core, more than a point below the plan.
 
 =========================================  ===========
 Item                                       Area (um2)
 =========================================  ===========
-Synthesized cells                          7,756.6
-Scan flops (0.0729 um2 more per register)  690.6
-Repair and taps at placement (2.4%)        about 200
-Expected placed area                       about 8,650
-Core at 68%                                about 12,720
+Placed cells in the release 1.0 outline     8,326
+Core at 68%                                about 12,245
+Core height (rows)                         136.08 um
+Core width                                 about 89.98 um
 =========================================  ===========
 
-The 2.4% growth is the one seen when the 12-engine tile was placed (run
-``place-12e``). The width is a multiple of 0.432 um, the least common multiple
-of the site width (0.054 um) and the M5 pitch (0.048 um), and the channel is
-one too. Every tile position then sits on the same site and track grid, and
-one layout serves all eight. The height is a multiple of 2.16 um (eight rows).
+The width is a multiple of 0.432 um, the least common multiple of the site
+width (0.054 um) and the M5 pitch (0.048 um), and the channel is one too.
+Every tile position then sits on the same site and track grid, and one layout
+serves all eight. The height is a multiple of 2.16 um (eight rows). The core
+is rounded to 89.856 um, the nearest step, and the rows stand 0.432 um in from
+each edge.
 
 ===================  ============================================
 Item                 Value
 ===================  ============================================
-Tile outline         94.608 x 136.08 um
-Core (rows)          93.744 x 136.08 um = 12,756.7 um2
+Tile outline         90.72 x 136.08 um
+Core (rows)          89.856 x 136.08 um = 12,227.6 um2
 Row inset            0.432 um from the west and east edges
-Utilization, placed  67.5% (run ``place-8e``)
+Utilization, placed  67.7% (run ``route-tile-3``)
 ===================  ============================================
 
 Rows stop short of the west and east edges so that no rail ends on a
-feedthrough edge. The height was chosen with the strip below. A taller tile
-gives a strip shorter than 5:1, and a shorter one crowds the west and east
-edges, which carry 449 pins each.
+feedthrough edge. The height was kept from release 1.0 and chosen with the
+strip below. A taller tile gives a strip shorter than 5:1, and a shorter one
+crowds the west and east edges, which carry 449 pins each.
 
-The outline is 12,874.3 um2. The specification's goal for the tile's die area,
-at most 12,900 um2, is this outline rounded up to the next 100 um2. One more
-step of the width grid (0.432 um, 59 um2) or of the height grid (2.16 um,
-204 um2) breaks it, so the goal holds the tile at the size derived here.
+The outline is 12,345.2 um2, inside the specification's goal for the tile's
+die area (at most 12,900 um2, set on the release 1.0 outline). The window
+writer's staged rows pack into the narrower tile's middle, where the global
+route came out one vertical track short in one to three gcells. A site of
+padding beside each window writer cell clears them (run ``route-tile-3``).
 
 Strip
 -----
 
-The strip is 903.312 x 179.28 um = 161,946 um2, 5.04:1 (run
-``route-lane-3``). Its width is the west end, eight tiles, seven channels and
-the east end, 25.92 + 8 x 94.608 + 7 x 9.504 + 54.0 = 903.312 um. Its height
+The strip is 872.208 x 179.28 um = 156,369.5 um2, 4.87:1 (run
+``route-lane-4``). Its width is the west end, eight tiles, seven channels and
+the east end, 25.92 + 8 x 90.72 + 7 x 9.504 + 54.0 = 872.208 um. Its height
 is the tile, the gap and the band, 136.08 + 0.096 + 42.48 = 178.656 um,
 rounded up to the 2.16 um grid of the rows.
 
@@ -98,7 +99,7 @@ Region          Size (um)          Content
 ==============  =================  ==================================================
 West end        25.92 x 179.28     input stage, feeder, core reset synchronizer;
                                    ``clk``, ``rst_n``, samples and scan inputs
-Tile row        8 x 94.608 wide,   ``u_tile0`` (west) to ``u_tile7``, all R0,
+Tile row        8 x 90.72 wide,    ``u_tile0`` (west) to ``u_tile7``, all R0,
                 136.08 high        from y = 0
 Channels        7 x 9.504          stream, scan and supply only
 North band      43.2 deep, from    four macros per position, the traceback, the
@@ -108,7 +109,7 @@ East end        54.0 x 179.28      output stage, adaptation, control and the
                                    ``pclk`` domain; decisions, APB and scan outputs
 ==============  =================  ==================================================
 
-Tile x is 25.92 + 104.112 k um for position k. The channels carry only the
+Tile x is 25.92 + 100.224 k um for position k. The channels carry only the
 straight wires between facing ``sout_`` and ``sin_`` pins, since the pins line
 up track for track, so a placement keep-out covers each channel and the strip
 below and between the tiles and the band. The placed top logic is 425 um2 in
@@ -118,8 +119,9 @@ the west end, 6,306 um2 in the band and 1,037 um2 in the east end (run
 The specification's goal for the strip's die area, at most 163,000 um2, was
 set at RTL freeze on the strip of that time, 903.312 x 177.12 um =
 159,995 um2, with about 2% left for the depth of the band. At this width the
-goal allows a height of at most 180.45 um. The band has since grown by one
-grid step, so the next step (181.44 um) would break the goal.
+goal allowed a height of at most 180.45 um. The strip of release 1.1 is
+31.1 um shorter with the narrower tiles, and its area lies 4% inside the
+goal.
 
 North band
 ----------
@@ -331,7 +333,7 @@ the VSS and the VDD pin, so that each pin reaches its M8 strap through a short
 piece of an M7 strap. The first pair would reach below the die and is laid
 narrower. The M7 pairs stand at 10.8 um with one pair over each tile's middle,
 so every tile position sees the same M7 crossings, about nine on each pin. The
-M9 pitch is the tile pitch (104.112 um) divided by 18, so every tile position
+M9 pitch is the tile pitch (100.224 um) divided by 18, so every tile position
 also sees the same M9 straps, and a VDD strap stands over each tile's middle.
 
 The macros stand so that their M4 supply pins cross M5 straps. Each macro has

@@ -5,7 +5,7 @@ Integration notes
 PAM4 receive lane, delivered as a hardened block with one instance per lane.
 It is a strip that lies between the two neighbouring lanes, with its die-edge
 short edge towards the lane's FFE and its core short edge towards the lane's
-PCS. Eight copies of the hardened tile ``npml_tile`` (94.608 x 136.08 um) sit
+PCS. Eight copies of the hardened tile ``npml_tile`` (90.72 x 136.08 um) sit
 in one row inside it, under a band of 32 SRAM macros. The tile comes inside
 the top's views, and the chip places only ``npml_lane``.
 
@@ -19,7 +19,7 @@ Outline
 ==============================  ==================================================
 Item                            Value
 ==============================  ==================================================
-Outline                         903.312 x 179.28 um, 161,946 um2 (5.04:1)
+Outline                         872.208 x 179.28 um, 156,370 um2 (4.87:1)
 Orientation                     R0, die-edge end (west) towards the FFE, core end
                                 (east) towards the PCS
 Long edges (north, south)       no signal pins, abut the neighbouring lanes
@@ -287,10 +287,10 @@ SDC        ``lane_route/views/npml_lane_func.sdc``,   constraints of modes ``fun
 The tile's views (``tile_route/views/npml_tile.lef``, its Liberty at each
 corner, ``npml_tile_func.sdc`` and ``npml_tile_shift.sdc``) serve the top's
 layout and flat timing. The SDC views have no driving cell on the inputs, so
-set the chip's drivers before timing with them. In mode ``shift`` OpenSTA
-leaves the tiles' 1,024 macro read-data inputs unconstrained, because it
-passes no clock edge through a clock gate whose test enable is held at 1
-(run ``views-readback``), and those paths are timed by sign-off. Flat timing
+set the chip's drivers before timing with them. In mode ``shift`` the SDC
+views hold ``scan_en`` at the scan flops' SE pins and leave it free at the
+clock gates, so every gated flop and the macros' read data are clocked and
+timed in that mode too. Flat timing
 of the whole block reads the top's netlist and SPEF with the tile's netlist
 and SPEF on each tile instance.
 

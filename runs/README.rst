@@ -54,6 +54,11 @@ release-1.0     lane   0300074             sign-off   +110.7    0    +12.5  0   
 mutants-tile    tile   494c365             RTL        n/a       n/a  n/a    n/a       n/a    n/a                   n/a
 signoff-3       tile   92bbbdc             sign-off   +9.8      0    +6.9   0         0      8,962, 70%            64,032
 signoff-3       lane   92bbbdc             sign-off   +110.7    0    +12.5  0         0      119,989, 74%          54,642
+route-tile-3a   tile   baefda9, work tree  global     +4.0      0    -0.9   3         n/a    n/a                   n/a
+route-tile-3b   tile   baefda9, work tree  global     +1.3      0    -2.8   6         n/a    n/a                   n/a
+route-tile-3c   tile   baefda9, work tree  global     +6.1      0    +6.6   1         n/a    n/a                   n/a
+route-tile-3    tile   baefda9             routed     +2.0      0    +10.8  0         0      8,650, 71%            59,152
+mutants-gated   lane   f749471, work tree  RTL        n/a       n/a  n/a    n/a       n/a    n/a                   n/a
 ==============  =====  ==================  =========  ========  ===  =====  ========  =====  ====================  ======
 
 The first 8-engine synthesis of the top stopped on the feeder and was run

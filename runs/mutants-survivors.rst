@@ -225,3 +225,45 @@ run to fail on each ("1 of 48 decisions differ" and "3 of 48 decisions
 differ"). Every engine carries these copies, so the part of the run from
 before the change already fails on them. Only ``mutants-tile`` shows the new
 segment at work on one engine.
+
+Register clock gating
+---------------------
+
+With the load-enable registers behind clock gates the RTL changed in most
+units, so the top's draw changed too. On the gated RTL (commits up to
+f749471), ``signoff run signoff/npml_lane.toml -j 6 --only
+lock,design,bench,coverage,mutants --out build/signoff/lane_mut1`` (run
+``mutants-gated``, 24 min)::
+
+   PASS  mutants      2 of 2 items passed, 1144 s
+           note: survivor 2 (all): rtl/npml_engine_acs.sv:28: bit 2 of 'x - y' stuck at 0 in 'difference < 0', ...
+           note: survivor 10 (all): rtl/npml_tile_schedule.sv:49: u_tile4.u_schedule.ahead_sum[1] stuck at 1 in 'ahead_sum >= (SLOT_BITS+1)'(PERIOD)', ...
+           note: survivor 20 (all): rtl/npml_feeder.sv:39: bit 3 of 'slot_next % SLOT_BITS'(WORDS)' stuck at 0 in '(slot_next % SLOT_BITS'(WORDS)) == '0', ...
+           note: survivor 21 (all): rtl/npml_tile.sv:94: u_tile3.engine_rst_n[0] stuck at 1
+           note: survivor 91 (control): rtl/npml_engine.sv:56: 'phase != 3'd7' stuck at 1, in the logic of u_tile3.g_engine[2].u_engine.sample_valid
+
+======================  ============================  ==================
+Top draw                ``signoff-3``, 92bbbdc        ``mutants-gated``
+======================  ============================  ==================
+All modules (bar 26)    26/30                         26/30
+Control logic (bar 14)  17/20                         19/20
+======================  ============================  ==================
+
+Survivors 2, 10, 20 and 21 are those of release 1.0, answered as above. No
+survivor lies in a gated group or in a gate's enable.
+
+Survivor 91 is new to the draw. It keeps ``sample_valid`` set once the
+engine's first row has loaded. At 8 engines every engine is fully loaded, so a
+new row loads exactly in the cycle after phase 7 and ``sample_valid`` never
+falls while the engine runs, and a core reset clears it. The mutant should
+therefore change no output, but this is argued, not proved: the unit proof
+steps every flop on one clock and can't read the engine, whose registers now
+stand behind clock gates. It is listed as a survivor without an answer.
+
+The traceback's proofs of release 1.0 (map_engine loaded in every cycle, and
+never) left ``make mutant-proofs``. Their survivor is not in the new draw, and
+the proof can't read the traceback's clock gates. With an exact gate model in
+a trial (a latch and an AND, every flop stepped from its own clock by Yosys's
+``clk2fflogic``), the moved case was unproven at ``block_end``,
+``block_valid``, ``pair_end`` and one bit of ``chunk``. Whether that mutant
+would change an output of the gated traceback is not known.

@@ -18,18 +18,19 @@ The narrower core overflowed the global routes after repair. The hot gcells
 lay in the tile's middle, one vertical track over, where 1,098 of the 1,148
 cells in a 13 x 35 um window belong to the window writer's staged rows.
 
-==============================  =====================  =============================
-Try                             Overflowing gcells     Global route after repair
-==============================  =====================  =============================
-90.72 um                        3                      stopped
-90.72 um, density 0.70          6                      stopped
-91.152 um                       1                      stopped
-90.72 or 91.152 um, placement   same as without        stopped
-looking at routes               (the placer saw its
-                                estimate within target)
-90.72 um, a site of padding     0                      setup +0.9 ps, hold -2.0 ps
+==============================  =======================  ===========================
+Try                             Overflowing gcells       Global route after repair
+==============================  =======================  ===========================
+90.72 um (``route-tile-3a``)    3                        stopped
+90.72 um, density 0.70          6                        stopped
+(``route-tile-3b``)
+91.152 um (``route-tile-3c``)   1                        stopped
+either width, placement         as without (the placer   stopped
+looking at routes               saw its estimate within
+                                target)
+90.72 um, a site of padding     0                        setup +0.9 ps, hold -2.0 ps
 beside each window writer cell
-==============================  =====================  =============================
+==============================  =======================  ===========================
 
 The padding was kept. The one hold miss left at global route was the port
 path from ``tile_id[0]`` to ``u_schedule/tile_slot[2]``, where a second hold
@@ -47,7 +48,8 @@ Stage       Setup (ps)        Hold (ps)         Note
 6_final     +2.0              +10.8             flow's own timer
 ==========  ================  ================  ================
 
-The router left no violation.
+The router left no violation. The routed tile holds 59,152 cells (taps,
+fillers and decaps aside) and 8,650 um2, 71% of the core.
 
 Register gates
 --------------
