@@ -591,3 +591,55 @@ The unit proofs of mutants read one unit at a time and take no clock gate,
 so the schedule, which one of them covers, keeps its saturating count
 ungated.
 
+Power of register clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gated flop is clocked only in the cycles in which its group loads, so it
+saves its clock pin's power in the others. The expected saving of a group is
+(1 - duty) times the clock-pin power of its flops at the workload, less the
+gate's own. The duty is the static probability of the group's hold-mux select
+in the workload run of release 1.0, and it lies within 5% of the schedule for
+every group but the window reader's taps, whose select is also held during
+reset. The clock pin of a core flop takes 1.27 uW at the workload in the tile
+and 1.23 uW at the top (typical corner), the internal power of a flop less the
+part that follows its data. A gate counts 1.46 uW, the mean of the macro port
+gates at the workload, for every 20 flops or part of 20.
+
+.. table:: Expected saving of a tile
+
+   ==============================================  =====  =============  ===============  ===========
+   Register group                                  Flops  Duty           Clock pins (mW)  Saving (mW)
+   ==============================================  =====  =============  ===============  ===========
+   window writer ``stage``                         1,152  0.051                    1.406        1.250
+   branch unit ``survivor_term``                     768  0.005                    1.015        0.952
+   ``held_tap``, whitening ``p1``, ``p2``, ``c1``    376  0.005                    0.491        0.442
+   window reader ``tap``                              94  0.026                    0.117        0.106
+   window writer ports                               142  0.506                    0.176        0.074
+   row counts and erasure flag                        88  0.122                    0.114        0.060
+   other groups                                       55  0.005 to 0.43            0.071        0.051
+   tile, net of its gates                          2,675                                         2.93
+   ==============================================  =====  =============  ===============  ===========
+
+.. table:: Expected saving of the top's own logic
+
+   ================================  =====  =============  ===============  ===========
+   Register group                    Flops  Duty           Clock pins (mW)  Saving (mW)
+   ================================  =====  =============  ===============  ===========
+   traceback ``held_word``           2,304  0.040                    2.816        2.626
+   adaptation delay line and errors    753  0.123                    0.938        0.806
+   traceback map stage               1,096  0.439                    1.357        0.799
+   traceback row stage               1,096  0.439                    1.343        0.759
+   traceback pair stage              1,160  0.439                    1.428        0.704
+   traceback notice                    320  0.005                    0.406        0.218
+   other groups                        278  0.000 to 0.48            0.353        0.160
+   top, net of its gates             7,007                                         6.07
+   ================================  =====  =============  ===============  ===========
+
+With eight tiles the saving comes to 29.6 mW, which takes the lane from
+451.9 mW to 422.3 mW. The leaf clock nets of the gated flops switch only with
+their group as well, which the clock-pin figures leave out and which is worth
+about 7.7 mW more, while the D pins now follow the data in every cycle, which
+adds 0.7 to 1.5 mW. The lane is therefore expected near 415 to 416 mW
+against the target of 415 mW. The measured figures, by class, are in the run
+records.
+
