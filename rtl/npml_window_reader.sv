@@ -53,7 +53,7 @@ module npml_window_reader
   logic [ROW_BITS-1:0]  lane_row [2];
 
   logic                 odd_block;
-  logic [TAP_SET_BITS-1:0] tap [2];
+  logic [1:0][TAP_SET_BITS-1:0] tap;
   logic                 swin0_raddr_clk;
   logic                 swin1_raddr_clk;
 

@@ -55,7 +55,7 @@ module npml_window_writer
   logic                 pair_valid;
   logic                 swap;
   logic [ADDR_BITS-1:0] address;
-  logic [ROW_BITS-1:0]  stage [WORDS][6];
+  logic [WORDS-1:0][5:0][ROW_BITS-1:0] stage;
   logic [ROW_BITS-1:0]  lane_row [2];
   logic                 swin0_write_clk;
   logic                 swin1_write_clk;
