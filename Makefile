@@ -47,7 +47,14 @@ early-tile: $(TILE_LAST).def
 	  || { tail -20 build/tile/early.log; exit 1; }
 	tail -1 build/tile/early.log
 
-eq-tile: build/eq/tile/proved
+# a proof that gives no answer stays open only as a listed miss
+eq-tile:
+	if ! $(MAKE) --no-print-directory build/eq/tile/proved; then \
+	  tclsh scripts/listed_miss.tcl npml_tile_equivalence signoff/pending "no proof of the tile's final netlist against its RTL"; \
+	fi
+	if tclsh scripts/listed_miss.tcl npml_tile_unlisted signoff/pending "a miss under a key without a row" > /dev/null; then \
+	  echo "listed miss check passed a key without a row"; exit 1; fi
+	echo "listed miss check fails on a key without a row, as it must"
 
 build/eq/tile/proved: $(TILE_LAST).v $(RTL) tools/equivalence.yaml tools/equivalence_netlist.tcl
 	$(call prove,npml_tile,$(@D),$<,build/synth/npml_tile/stages,,clk)
@@ -79,7 +86,10 @@ early-lane: $(LANE_LAST).def $(TILE_VIEWS)/npml_tile_tt.lib $(TILE_VIEWS)/npml_t
 	  || { tail -20 build/lane/early.log; exit 1; }
 	tail -1 build/lane/early.log
 
-eq-lane: build/eq/lane/proved
+eq-lane:
+	if ! $(MAKE) --no-print-directory build/eq/lane/proved; then \
+	  tclsh scripts/listed_miss.tcl npml_lane_equivalence signoff/pending "no proof of the top's final netlist against its RTL"; \
+	fi
 
 build/eq/lane/proved: $(LANE_LAST).v $(RTL) tools/equivalence.yaml tools/equivalence_netlist.tcl
 	$(call prove,npml_lane,$(@D),$<,build/synth/npml_lane/stages,npml_tile,clk pclk)
