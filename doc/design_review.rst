@@ -209,8 +209,8 @@ Findings
        found by query, and leave the gates' test enable free.
      - Sign-off slack in mode ``shift`` at FF at both levels, and flat
        timing's count of registers reached by a clock against all registers
-       in both modes (``make flat-timing``, which also fails with the enable
-       held at the port).
+       in both modes (``make flat-timing``, which also fails with one tile's
+       survivor-term gates passing no clock).
    * - G3
      - The wrapper's x1 gate takes 93 ps at SS into 11.5 fF, which would
        put a gated tile flop near 675 ps of insertion and the domain's skew

@@ -21,7 +21,7 @@ flat_inputs = CORNER=$(corner) SIGNOFF_MODE=$(mode) FLAT_TILE_NETLIST=$(FLAT_TIL
   FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF)
 flat_runs = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),flat-$(corner)-$(mode)))
 
-.PHONY: flat-timing flat-timing-late-tile flat-timing-held-enable $(flat_runs)
+.PHONY: flat-timing flat-timing-late-tile flat-timing-stopped-gate $(flat_runs)
 .NOTPARALLEL: flat-timing
 
 # each run keeps its report whatever the verdict, and flat-timing judges them all
@@ -43,18 +43,18 @@ flat-timing-late-tile:
 	  || { tail -1 $(FLAT_DIR)/late_tile.log; echo "flat timing missed the late tile"; exit 1; }
 	@echo "flat timing fails with a late tile, as it must"
 
-# with the clock gates' test enable held in shift, the gated flops lose their clock and must fail
-flat-timing-held-enable: corner = SS
-flat-timing-held-enable: mode = shift
-flat-timing-held-enable:
-	rm -f $(FLAT_DIR)/held_enable.txt
-	$(call layout,scripts/flat_timing.tcl,$(FLAT_DIR)/held_enable.log,$(flat_inputs) FLAT_REPORT=$(FLAT_DIR)/held_enable.txt \
-	  FLAT_EXTRA=tests/cases/flat_timing_held_enable.tcl) && { echo "flat timing passed with unclocked gated flops"; exit 1; } || true
-	grep -q "^flat timing SS shift: FAIL (.*registers without a clock" $(FLAT_DIR)/held_enable.txt \
-	  || { tail -1 $(FLAT_DIR)/held_enable.log; echo "flat timing missed the unclocked flops"; exit 1; }
+# with one tile's survivor-term gates passing no clock, their flops lose their clock and must fail
+flat-timing-stopped-gate: corner = SS
+flat-timing-stopped-gate: mode = shift
+flat-timing-stopped-gate:
+	rm -f $(FLAT_DIR)/stopped_gate.txt
+	$(call layout,scripts/flat_timing.tcl,$(FLAT_DIR)/stopped_gate.log,$(flat_inputs) FLAT_REPORT=$(FLAT_DIR)/stopped_gate.txt \
+	  FLAT_EXTRA=tests/cases/flat_timing_stopped_gate.tcl) && { echo "flat timing passed with unclocked gated flops"; exit 1; } || true
+	grep -q "^flat timing SS shift: FAIL (.*registers without a clock" $(FLAT_DIR)/stopped_gate.txt \
+	  || { tail -1 $(FLAT_DIR)/stopped_gate.log; echo "flat timing missed the unclocked flops"; exit 1; }
 	@echo "flat timing fails with unclocked gated flops, as it must"
 
-flat-timing: $(flat_runs) flat-timing-late-tile flat-timing-held-enable
+flat-timing: $(flat_runs) flat-timing-late-tile flat-timing-stopped-gate
 	@failed=0; \
 	for corner in $(FLAT_CORNERS); do \
 	  for mode in $(FLAT_MODES); do \

@@ -295,8 +295,8 @@ foreach class $classes {
 }
 
 # every register clocked
-# A clock gate whose test enable is held at 1 passes no clock in the timer, so its flops would
-# drop out of every check unseen. The registers that a clock reaches must be all of them.
+# A register whose clock stops in the timer, as behind a clock gate whose test enable is held at
+# 1 in OpenSTA, drops out of every check unseen. The registers that a clock reaches must be all of them.
 set flops {}
 foreach cell [get_cells -hierarchical -filter "is_sequential == 1"] {
   if {[get_property $cell is_memory] || [string match ICG* [get_property $cell ref_name]]} continue
