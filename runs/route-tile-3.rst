@@ -4,6 +4,11 @@ route-tile-3: the tile with register clock gates
 The tile was built again from the RTL with its load-enable registers behind
 clock gates (commits 328407a and f749471), through synthesis, floorplan,
 placement, the clock tree, routing, the ECO stage and views, at 4 threads.
+The figures below are from that build. At 921bdb0 the staged rows and tap
+sets became packed arrays, which renames their registers, and the tile was
+built once more at 10 threads with the same scripts: 0 overflow, 0 router
+violations, +8.1 ps setup and +3.5 ps hold in the flow's own timer, and
++14.0 ps setup at SS and +5.7 ps hold at FF in sign-off (run ``signoff-4``).
 
 Outline
 -------
