@@ -1,3 +1,63 @@
+Release 1.1
+===========
+
+Release 1.1 clocks every load-enable register group through a register clock
+gate and recovers power: the lane's sign-off power at the workload falls from
+451.9 mW to 411.4 mW, against the goal of 415 mW. It is not yet cut. Its
+design is complete, and the whole sign-off command gave SIGNOFF PASS at both
+levels on its layouts (run ``signoff-4``, tile 27 checks and top 29 passed).
+The release run, ``make signoff`` once from a clean checkout of the release
+commit and ``signoff run --release`` at each level, has not run, so no commit
+is named as release 1.1 yet.
+
+Changes against 1.0
+-------------------
+
+========================  ===============================================================
+Item                      Change
+========================  ===============================================================
+RTL                       every load-enable group behind a clock gate on its load
+                          condition or reset, with ``scan_en`` as test enable; groups
+                          below the break-even and the crossing receivers listed in the
+                          specification; staged rows and tap sets as packed arrays
+Constraints               mode ``shift`` holds ``scan_en`` at the scan flops' SE pins and
+                          leaves the gates free
+Flow                      the tile's outline derived again (90.72 um wide) and the strip
+                          with it (872.208 um); register gates copied among their flops
+                          before each tree; the top's trees evened out in a stage of
+                          their own
+Checks                    the gating check in ``make checks``; flat timing counts the
+                          registers that a clock reaches
+Sign-off                  the top's power goal of 415 mW; the bump pattern written again
+========================  ===============================================================
+
+Figures
+-------
+
+===============================  ======================  ======================
+Figure                           Tile                    Top
+===============================  ======================  ======================
+Setup slack, SS                  +14.0 ps                +113.1 ps
+Hold slack, FF                   +5.7 ps                 +4.6 ps
+Static drop, worst rail          0.297%                  1.03%
+Power, typical workload          37.2 mW                 411.4 mW
+Placed cells                     59,227                  46,274
+Die                              90.72 x 136.08 um       872.208 x 179.28 um
+Skew, whole core domain                                  45.4 ps (SS)
+Largest insertion                                        600.9 ps (SS)
+Local skew, tile to own macros                           18.5 ps (FF)
+===============================  ======================  ======================
+
+The figures are those of ``signoff-4``.
+
+Pending
+-------
+
+``signoff/pending`` lists the prover's equivalence of each routed level
+against its RTL, which gives no answer on the registers behind copied clock
+gates (``runs/eq-gates.rst``). The sign-off's own ``equiv`` and ``rtl`` checks
+pass at both levels. The release run has not run.
+
 Release 1.0
 ===========
 

@@ -59,6 +59,11 @@ route-tile-3b   tile   baefda9, work tree  global     +1.3      0    -2.8   6   
 route-tile-3c   tile   baefda9, work tree  global     +6.1      0    +6.6   1         n/a    n/a                   n/a
 route-tile-3    tile   baefda9             routed     +2.0      0    +10.8  0         0      8,650, 71%            59,152
 mutants-gated   lane   f749471, work tree  RTL        n/a       n/a  n/a    n/a       n/a    n/a                   n/a
+route-lane-4a   lane   92dc6ea, work tree  routed     +31.1     0    +12.2  n/a       0      n/a                   n/a
+route-lane-4    lane   3c3b967             routed     +106.6    0    +13.4  n/a       0      156,369, 74%          46,274
+eq-gates        tile   921bdb0             proof      n/a       n/a  n/a    n/a       n/a    n/a                   n/a
+signoff-4       tile   3c3b967, work tree  sign-off   +14.0     0    +5.7   0         0      8,597, 71%            59,227
+signoff-4       lane   3c3b967, work tree  sign-off   +113.1    0    +4.6   n/a       0      156,369, 74%          46,274
 ==============  =====  ==================  =========  ========  ===  =====  ========  =====  ====================  ======
 
 The first 8-engine synthesis of the top stopped on the feeder and was run
