@@ -48,7 +48,7 @@ early-tile: $(TILE_LAST).def
 	tail -1 build/tile/early.log
 
 # a proof that gives no answer stays open only as a listed miss
-eq-tile:
+eq-tile: $(TILE_LAST).v $(RTL) tools/equivalence.yaml tools/equivalence_netlist.tcl
 	if ! $(MAKE) --no-print-directory build/eq/tile/proved; then \
 	  tclsh scripts/listed_miss.tcl npml_tile_equivalence signoff/pending "no proof of the tile's final netlist against its RTL"; \
 	fi
@@ -86,7 +86,7 @@ early-lane: $(LANE_LAST).def $(TILE_VIEWS)/npml_tile_tt.lib $(TILE_VIEWS)/npml_t
 	  || { tail -20 build/lane/early.log; exit 1; }
 	tail -1 build/lane/early.log
 
-eq-lane:
+eq-lane: $(LANE_LAST).v $(RTL) tools/equivalence.yaml tools/equivalence_netlist.tcl
 	if ! $(MAKE) --no-print-directory build/eq/lane/proved; then \
 	  tclsh scripts/listed_miss.tcl npml_lane_equivalence signoff/pending "no proof of the top's final netlist against its RTL"; \
 	fi
