@@ -36,7 +36,63 @@ foreach {whole index} $instances {
   set done [expr {$end + 1}]
 }
 append result [string range $text $done end]
+set text $result
+
+proc pins {body} {
+  set result {}
+  foreach {whole pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
+    dict set result $pin $net
+  }
+  return $result
+}
+
+# buffers and inverters, output to input
+set driver {}
+foreach {whole type name body} [regexp -all -inline {\n\s*((?:BUF|HB|INV)x\w+)\s+(\\\S+ |\S+)\s*\(([^;]*)\);} $text] {
+  set connections [pins $body]
+  dict set driver [string trim [dict get $connections Y]] [list [string trim [dict get $connections A]] [string match INV* $type]]
+}
+
+proc source_net {net} {
+  global driver
+  set net [string trim $net]
+  set inverted 0
+  while {[dict exists $driver $net]} {
+    lassign [dict get $driver $net] net inverter
+    set inverted [expr {$inverted ^ $inverter}]
+  }
+  return [list $net $inverted]
+}
+
+# The layout copies each register clock gate until no copy drives more than 24 flops, and the
+# prover pairs no register behind a copy with the reference. Each copy (NAME_N beside NAME) is
+# merged back into its gate, which is sound only where enable, test enable and clock come from
+# the same nets through buffers and inverters of the same parity, so any other copy stops the run.
+set gates {}
+foreach {whole type name body} [regexp -all -inline {\n\s*(ICGx\w+)\s+(\\\S+ |\S+)\s*\(([^;]*)\);} $text] {
+  set connections [pins $body]
+  set inputs [lmap pin {ENA SE CLK} { source_net [dict get $connections $pin] }]
+  dict set gates [string trim $name] [list $whole $inputs [dict get $connections GCLK]]
+}
+set edits {}
+set copies 0
+dict for {name gate} $gates {
+  if {![regexp {^(.*)_\d+$} $name -> original] || ![dict exists $gates $original]} {
+    continue
+  }
+  lassign $gate whole inputs output
+  lassign [dict get $gates $original] - original_inputs original_output
+  if {$inputs ne $original_inputs} {
+    puts stderr "gate copy $name has other inputs than $original: $inputs against $original_inputs"
+    exit 1
+  }
+  dict set edits $whole "\n"
+  dict set edits "($output)" "($original_output)"
+  incr copies
+}
+set text [string map $edits $text]
+puts "clock gates: [dict size $gates], of which $copies copies merged into their gate"
 
 set file [open $target w]
-puts -nonewline $file $result
+puts -nonewline $file $text
 close $file
