@@ -55,6 +55,11 @@ eq-tile: $(TILE_LAST).v $(RTL) tools/equivalence.yaml tools/equivalence_netlist.
 	if tclsh scripts/listed_miss.tcl npml_tile_unlisted signoff/pending "a miss under a key without a row" > /dev/null; then \
 	  echo "listed miss check passed a key without a row"; exit 1; fi
 	echo "listed miss check fails on a key without a row, as it must"
+	sed -f tests/cases/eq_gate_copy_enable.sed $(TILE_LAST).v > build/eq/gate_copy_enable.v
+	if tclsh tools/equivalence_netlist.tcl build/eq/gate_copy_enable.v build/eq/gate_copy_enable_out.v 2> build/eq/gate_copy_enable.log; then \
+	  echo "gate merge passed a copy on another enable"; exit 1; fi
+	grep -q "has other inputs" build/eq/gate_copy_enable.log
+	echo "gate merge fails on a copy on another enable, as it must"
 
 build/eq/tile/proved: $(TILE_LAST).v $(RTL) tools/equivalence.yaml tools/equivalence_netlist.tcl
 	$(call prove,npml_tile,$(@D),$<,build/synth/npml_tile/stages,,clk)

@@ -35,3 +35,39 @@ netlist against the synthesized one, with each register's clock) and ``rtl``
 ``signoff/pending`` under ``npml_tile_equivalence``, and ``make eq-tile`` fails
 on any such miss that the list doesn't hold (``scripts/listed_miss.tcl``, seen
 to fail on a key without a row).
+
+Gate copies merged for the proof
+--------------------------------
+
+The copies are the cause. The netlist that the prover reads is now written
+with each copy (``NAME_N`` beside ``NAME``) merged back into its gate and its
+flops moved onto the gate's output (``equivalence_netlist.tcl``, see the
+tools' notes). A copy is merged only where its enable, test enable and clock
+come from the same nets as the gate's through buffers and inverters of equal
+parity, which makes the two gated clocks the same signal. Any other copy stops
+the script. The copies of engine 2's tap-set gate, for one, take the test
+enable through two different inverters of one net, which the parity rule
+follows.
+
+Run on the layouts of ``signoff-4`` (tile and top of ebed434), with the job as
+released and without ``cloned_gates``::
+
+   clock gates: 147, of which 74 copies merged into their gate
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free ...
+   clock gates: 444, of which 239 copies merged into their gate
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free ...
+
+==========  =================================  =====================
+Level       Before (copies as laid out)        Copies merged
+==========  =================================  =====================
+Tile        no answer after 15 min, 772        equivalent, about 1 min
+            registers without partner
+Top         no answer after 30 min, 269        equivalent, about 1 min
+            registers without partner
+==========  =================================  =====================
+
+A run in mode ``reset`` with ``sin_rst_n`` held low for 64 cycles also passed
+at the tile, but the job keeps mode ``replace``, which claims more. A netlist
+whose first copy of a gate takes ``scan_en`` as its enable
+(``tests/cases/eq_gate_copy_enable.sed``) stops the merge, and ``make eq-tile``
+needs it to. Both rows left ``signoff/pending``.
