@@ -64,6 +64,8 @@ route-lane-4    lane   3c3b967             routed     +106.6    0    +13.4  n/a 
 eq-gates        tile   921bdb0             proof      n/a       n/a  n/a    n/a       n/a    n/a                   n/a
 signoff-4       tile   3c3b967, work tree  sign-off   +14.0     0    +5.7   0         0      8,597, 71%            59,227
 signoff-4       lane   3c3b967, work tree  sign-off   +113.1    0    +4.6   n/a       0      156,369, 74%          46,274
+eq-merged       tile   b7cd371             proof      n/a       n/a  n/a    n/a       n/a    n/a                   n/a
+eq-merged       lane   b7cd371             proof      n/a       n/a  n/a    n/a       n/a    n/a                   n/a
 ==============  =====  ==================  =========  ========  ===  =====  ========  =====  ====================  ======
 
 The first 8-engine synthesis of the top stopped on the feeder and was run
@@ -101,6 +103,16 @@ cells of the top leave out its tiles and macros. The records:
 - ``release-1.0.rst``: the release bars of the sign-off command at both
   levels on the layouts of ``signoff-2``, and the first top run that ran out
   of memory.
+- ``route-tile-3.rst``: the gated tile's outline derived again, its gate
+  copies and clock tree, the global-route tries ``route-tile-3a`` to
+  ``route-tile-3c`` and the routed tile.
+- ``route-lane-4.rst``: the top rebuilt around the gated tile, with its trees
+  evened out in a stage of their own (``route-lane-4a`` before it).
+- ``eq-gates.rst``: the proofs of the gated levels, with no answer on the
+  layout's gate copies (``eq-gates``) and equivalent once the copies are
+  merged for the proof (``eq-merged``).
+- ``signoff-4.rst``: the whole sign-off of both gated levels, power by class
+  against release 1.0, flat timing and the gate loads.
 
 ``npml_tile_placed.png`` and ``npml_lane_placed.png`` show the placed
 levels of ``place-8e``, ``npml_tile_routed.png`` the tile of ``route-tile-2``

@@ -49,8 +49,8 @@ the script. The copies of engine 2's tap-set gate, for one, take the test
 enable through two different inverters of one net, which the parity rule
 follows.
 
-Run on the layouts of ``signoff-4`` (tile and top of ebed434), with the job as
-released and without ``cloned_gates``::
+Run ``eq-merged``, on the layouts of ``signoff-4`` (built at 921bdb0 and 3c3b967), with
+the job of release 1.0 (no ``cloned_gates``) and the merge of b7cd371::
 
    clock gates: 147, of which 74 copies merged into their gate
    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free ...

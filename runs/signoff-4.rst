@@ -86,5 +86,6 @@ Not run here
 ------------
 
 The prover's equivalence of each routed level against its RTL gives no answer
-(runs/eq-gates.rst, listed in ``signoff/pending``). DRC ran on the windows
+(runs/eq-gates.rst, listed in ``signoff/pending``); the same record shows it
+closed later, with the layout's gate copies merged for the proof. DRC ran on the windows
 that the command draws, not on the whole die.

@@ -20,8 +20,7 @@ Release 1.1, which clocks the load-enable registers through clock gates, is
 gave SIGNOFF PASS at both levels on its layouts, with the lane at 411.4 mW
 against the goal of 415 mW (run `signoff-4`,
 [runs/signoff-4.rst](runs/signoff-4.rst)). The release run, `make signoff`
-from a clean checkout and `signoff run --release` at each level, has not run,
-and two own proofs stay open (below).
+from a clean checkout and `signoff run --release` at each level, has not run.
 
 ## Targets and results
 
@@ -65,25 +64,19 @@ shift constraints that clock every gated flop, the tile's outline derived
 again at 68%, both levels rebuilt to GDS and views, the whole sign-off of
 both levels (`signoff-4`), flat timing of every path class in both modes with
 every register clocked, the scan shift simulation through all nine chains, the
-four-state run, the gating check in `make checks`, and the review's cases G1
-to G5 in [doc/design_review.rst](doc/design_review.rst).
+four-state run, the gating check in `make checks`, the review's cases G1
+to G5 in [doc/design_review.rst](doc/design_review.rst), and the proof of
+each routed level against its RTL, which reads the netlist with the layout's
+copies of each clock gate merged back ([runs/eq-gates.rst](runs/eq-gates.rst)).
 
 Open, or not shown:
 - The release run of 1.1 has not run: `make signoff` from a clean checkout of
   the release commit and `signoff run --release` at each level.
-- The prover gives no answer on either routed level against its RTL, since the
-  registers behind the layout's copies of each clock gate find no partner
-  (772 at the tile, 269 at the top; [runs/eq-gates.rst](runs/eq-gates.rst)).
-  Both stand in `signoff/pending`; the sign-off's own `equiv` and `rtl`
-  checks pass at both levels.
 - The 1.0 unit proof of the traceback's map_engine mutant no longer runs, since
   the proof steps every flop on one clock; that mutant is not in the 1.1 draw.
   The draw's new control survivor 91 is argued, not proved
   ([runs/mutants-survivors.rst](runs/mutants-survivors.rst)).
 - Hold margins are thin: +5.7 ps in the tile and +4.6 ps at the top at FF.
-- CI runs the flows of both levels and the two proofs, which take about
-  15 and 30 minutes before giving no answer, so it runs well over its
-  30-minute aim.
 - The placed size is 520,090 cells against the planned 310,000. The engine
   needs about 5,800 cells, so even 8 engines, the smallest supported count,
   give about 59,000 cells a tile. Nothing was padded or cut.
