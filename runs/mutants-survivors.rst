@@ -255,10 +255,19 @@ survivor lies in a gated group or in a gate's enable.
 Survivor 91 is new to the draw. It keeps ``sample_valid`` set once the
 engine's first row has loaded. At 8 engines every engine is fully loaded, so a
 new row loads exactly in the cycle after phase 7 and ``sample_valid`` never
-falls while the engine runs, and a core reset clears it. The mutant should
-therefore change no output, but this is argued, not proved: the unit proof
-steps every flop on one clock and can't read the engine, whose registers now
-stand behind clock gates. It is listed as a survivor without an answer.
+falls while the engine runs, and a core reset clears it. The mutant's next
+``sample_valid`` differs from the RTL's only in a cycle with the engine out of
+reset, ``sample_valid`` set, ``phase`` at 7 and no row loading. The bound
+check "running engine gets no row after step 7" in ``tb/npml_lane_checks.sv``
+fails in exactly that cycle, and ``make bench-checks`` runs every bench run
+with it bound to every engine and needs it to fail on a copy of the window
+reader that skips a row (``bench_checks_idle_engine``). So on every bench run
+the mutant is equal to the RTL from cycle 32 on, where the check starts. The
+first 32 cycles, in which the first reset wave passes the tiles, are not
+judged. This answers it on the bench's own traces, not by a proof over all
+inputs: the unit proof steps
+every flop on one clock and can't read the engine, whose registers now stand
+behind clock gates.
 
 The traceback's proofs of release 1.0 (map_engine loaded in every cycle, and
 never) left ``make mutant-proofs``. Their survivor is not in the new draw, and

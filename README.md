@@ -74,7 +74,8 @@ Open, or not shown:
   the release commit and `signoff run --release` at each level.
 - The 1.0 unit proof of the traceback's map_engine mutant no longer runs, since
   the proof steps every flop on one clock; that mutant is not in the 1.1 draw.
-  The draw's new control survivor 91 is argued, not proved
+  The draw's new control survivor 91 is answered by a bound bench check on
+  every bench run from cycle 32, not by a proof
   ([runs/mutants-survivors.rst](runs/mutants-survivors.rst)).
 - Hold margins are thin: +5.7 ps in the tile and +4.6 ps at the top at FF.
 - The placed size is 520,090 cells against the planned 310,000. The engine
