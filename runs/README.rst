@@ -115,10 +115,12 @@ cells of the top leave out its tiles and macros. The records:
   against release 1.0, flat timing and the gate loads.
 
 ``npml_tile_placed.png`` and ``npml_lane_placed.png`` show the placed
-levels of ``place-8e``, ``npml_tile_routed.png`` the tile of ``route-tile-2``
-and ``npml_lane_routed.png`` the top of ``route-lane-3``, without its M8 and M9
-mesh. ``npml_lane_drop_VDD.png`` and ``npml_lane_drop_VSS.png`` map the top's
-static drop in ``signoff-2``. The first two lane rows
-stopped at extraction or carried the faults that their record describes, so
-their slack is from the global routes or missing. Log excerpts of the tools are kept in
-``tools/logs.rst``.
+levels of ``place-8e`` (release 1.0, before the register gates).
+``npml_tile_routed.png`` shows the gated tile of ``route-tile-3`` and
+``npml_lane_routed.png`` the gated top of ``route-lane-4``, without its M8 and
+M9 mesh, the layouts that ``signoff-4`` signed off. ``npml_lane_drop_VDD.png``
+and ``npml_lane_drop_VSS.png`` map the top's static drop in ``signoff-4``.
+
+The first two lane rows stopped at extraction or carried the faults that their
+record describes, so their slack is from the global routes or missing. Log
+excerpts of the tools are kept in ``tools/logs.rst``.
