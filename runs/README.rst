@@ -66,6 +66,10 @@ signoff-4       tile   3c3b967, work tree  sign-off   +14.0     0    +5.7   0   
 signoff-4       lane   3c3b967, work tree  sign-off   +113.1    0    +4.6   n/a       0      156,369, 74%          46,274
 eq-merged       tile   b7cd371             proof      n/a       n/a  n/a    n/a       n/a    n/a                   n/a
 eq-merged       lane   b7cd371             proof      n/a       n/a  n/a    n/a       n/a    n/a                   n/a
+signoff-5       tile   b7cd371             sign-off   +14.0     0    +5.7   0         0      8,597, 71%            59,227
+signoff-5       lane   b7cd371             sign-off   +113.1    0    +4.6   n/a       0      156,369, 74%          46,274
+release-1.1     tile   b7cd371             sign-off   +14.0     0    +5.7   0         0      8,597, 71%            59,227
+release-1.1     lane   b7cd371             sign-off   +113.1    0    +4.6   n/a       0      156,369, 74%          46,274
 ==============  =====  ==================  =========  ========  ===  =====  ========  =====  ====================  ======
 
 The first 8-engine synthesis of the top stopped on the feeder and was run
@@ -113,6 +117,9 @@ cells of the top leave out its tiles and macros. The records:
   merged for the proof (``eq-merged``).
 - ``signoff-4.rst``: the whole sign-off of both gated levels, power by class
   against release 1.0, flat timing and the gate loads.
+- ``release-1.1.rst``: the release run of release 1.1, ``make signoff`` from a
+  clean checkout of b7cd371 (``signoff-5``) and the release bars of the
+  sign-off command at both levels (``release-1.1``).
 
 ``npml_tile_placed.png`` and ``npml_lane_placed.png`` show the placed
 levels of ``place-8e`` (release 1.0, before the register gates).

@@ -7,7 +7,9 @@ top (``-j 10 --record``, 57 min), on the layouts built at 921bdb0 with the
 top's trees evened out at 3c3b967. Both gave SIGNOFF PASS, and
 ``runs/signoff.csv`` holds their figures. This is not the release run: no
 clean checkout was taken through ``make signoff``, and ``signoff run
---release`` has not run on these layouts.
+--release`` has not run on these layouts. The release run later rebuilt both
+layouts from a clean checkout of b7cd371 with equal figures
+(``release-1.1.rst``).
 
 ::
 
