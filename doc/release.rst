@@ -1,14 +1,16 @@
 Release 1.1
 ===========
 
-Release 1.1 clocks every load-enable register group through a register clock
-gate and recovers power: the lane's sign-off power at the workload falls from
-451.9 mW to 411.4 mW, against the goal of 415 mW. It is not yet cut. Its
-design is complete, and the whole sign-off command gave SIGNOFF PASS at both
-levels on its layouts (run ``signoff-4``, tile 27 checks and top 29 passed).
-The release run, ``make signoff`` once from a clean checkout of the release
-commit and ``signoff run --release`` at each level, has not run, so no commit
-is named as release 1.1 yet.
+Release 1.1 of SASSARI-NPML is commit b7cd371. It clocks every load-enable
+register group of release 1.0 through a register clock gate, so the lane's
+sign-off power at the workload falls from 451.9 mW to 411.4 mW, against the
+goal of 415 mW. A clean clone of the commit, with an empty build folder, went
+once through ``make signoff`` (run ``signoff-5``). Both levels were rebuilt
+from the RTL to GDS and views, the sign-off command gave SIGNOFF PASS for
+``npml_tile`` (28 checks) and for ``npml_lane`` (30 checks, the power goal
+among them), and every own check of the project passed. ``signoff run
+--release`` then gave SIGNOFF PASS at both levels on the same layouts (run
+``release-1.1``). Later commits add documents and run records only.
 
 Changes against 1.0
 -------------------
@@ -27,8 +29,11 @@ Flow                      the tile's outline derived again (90.72 um wide) and t
                           before each tree; the top's trees evened out in a stage of
                           their own
 Checks                    the gating check in ``make checks``; flat timing counts the
-                          registers that a clock reaches
+                          registers that a clock reaches; the proof of each routed
+                          level reads the netlist with each copy of a register gate
+                          merged back into its gate
 Sign-off                  the top's power goal of 415 mW; the bump pattern written again
+Testbench                 unchanged from release 1.0
 ========================  ===============================================================
 
 Figures
@@ -48,15 +53,25 @@ Largest insertion                                        600.9 ps (SS)
 Local skew, tile to own macros                           18.5 ps (FF)
 ===============================  ======================  ======================
 
-The figures are those of ``signoff-4``.
+The figures are those of ``signoff-5`` and equal those of ``signoff-4``,
+where they were first recorded. Paths that touch the SRAM macro rest on its
+typical-only Liberty with a derate, so their figures, the local skew to the
+macros and the top's Liberty views are estimates.
 
-Pending
--------
+Open items
+----------
 
-``signoff/pending`` lists the prover's equivalence of each routed level
-against its RTL, which gives no answer on the registers behind copied clock
-gates (``runs/eq-gates.rst``). The sign-off's own ``equiv`` and ``rtl`` checks
-pass at both levels. The release run has not run.
+``signoff/pending`` is empty. These remain:
+
+- The placed size is 520,090 cells against the planned 310,000, at 8
+  engines, the smallest supported count.
+- The DRC of each level ran on the windows that the sign-off command draws,
+  not on the whole die.
+- Hold margins at FF are thin: +5.7 ps in the tile and +4.6 ps at the top,
+  and the top's hold buffers take 6.08% of its cell area against 7%.
+- The top's control mutant 91 is answered by a bound bench check on the
+  bench's traces, not by a proof, and the unit proof of release 1.0 for the
+  traceback's ``map_engine`` mutant no longer runs on the gated unit.
 
 Release 1.0
 ===========
