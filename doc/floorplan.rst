@@ -292,14 +292,15 @@ M7                                                  0.544 um pairs, 10.8 um pitc
 M8                                                  2.0 um straps, 1.0 um apart, 8.64 um pitch
                                                     over the tile's M6 pin pairs, the first
                                                     pair narrower
-M9                                                  1.888 um straps, 5.784 um pitch (18 a tile
+M9                                                  1.784 um straps, 5.568 um pitch (18 a tile
                                                     pitch), VDD over each tile's middle
 =====  ===========================================  ===========================================
 
 Tile grid
 ~~~~~~~~~
 
-The tile draws 41.1 mW (run ``signoff-1``), about 65 mA a rail, which enters
+The grid was sized for release 1.0, whose tile drew 41.1 mW (run
+``signoff-1``), about 65 mA a rail, which enters
 over the 17 M6 pin shapes of each rail, about 3.8 mA a pin. Each M5 strap
 collects the current of a column 2.7 um wide between two M6 straps 8.64 um
 apart, about 0.12 mA, so it carries 0.06 mA each way over 4.32 um of 0.12 um
@@ -317,7 +318,8 @@ top rail. The extra M6 pair covers the north edge row, and the north pins keep
 Top grid
 ~~~~~~~~
 
-The top's grid carries 451 mW (run ``signoff-1``), about 716 mA a rail:
+The top's grid was sized for the 451 mW of release 1.0 (run ``signoff-1``),
+about 716 mA a rail:
 
 - the eight tiles, 8 x 65 mA = 522 mA,
 - the 32 macros, about 4 mA each and 141 mA in all,
@@ -346,7 +348,7 @@ the band as well as the tile row.
 
 The bumps form a checkerboard on M9. There are eight rows at an eighth of the
 die height (22.41 um), VDD and VSS rows alternating, so each rail has a row
-every 44.82 um. In a row there is one bump every six M9 pitches (34.704 um),
+every 44.82 um. In a row there is one bump every six M9 pitches (33.408 um),
 which is three bumps a tile pitch, with the VDD bumps over the tiles' middles
 and the VSS bumps half a bump pitch off. Each 16 um pad covers three straps of
 its own rail and is given to sign-off as nine points, on those three straps at
@@ -364,7 +366,10 @@ carries the current from the bump rows along the strip's height:
 - That run carries the four lowest VSS pins over a third of the tile's width,
   4 x 3.8 mA / 3 = 5.1 mA. At about 0.4 ohm a square, as sign-off takes M9,
   the three 1.888 um straps under the pad have 0.071 ohm/um together. Summed
-  over the stretches between the pins, the drop at the farthest pin is 6.7 mV.
+  over the stretches between the pins, the drop at the farthest pin is 6.7 mV. The
+figures are those of release 1.0's strip, whose M9 straps were 1.888 um wide
+at a 5.784 um pitch. Release 1.1 draws less current through straps 5.5%
+narrower.
 
 That is 43% of the 15.75 mV share, on the three straps under the pad alone.
 The M8 straps share the current among all six straps of a rail within the
@@ -375,28 +380,33 @@ measure.
 Measured drop
 ~~~~~~~~~~~~~
 
-=====  ====  ==================  ==================  ====================
-Level  Rail  Before (signoff-1)  Now                 Run
-=====  ====  ==================  ==================  ====================
-Tile   VDD   0.52%, 3.65 mV      0.288%, 2.02 mV     ``signoff-tile-2``
-Tile   VSS   0.89%, 6.21 mV      0.283%, 1.98 mV     ``signoff-tile-2``
-Top    VDD   15.5%               0.91%, 6.40 mV      ``signoff-2``
-Top    VSS   25.6%               1.14%, 8.00 mV      ``signoff-2``
-=====  ====  ==================  ==================  ====================
+=====  ====  ==================  ===================  ====================
+Level  Rail  signoff-1           Release 1.0          Release 1.1
+                                 (signoff-tile-2,     (signoff-5)
+                                 signoff-2)
+=====  ====  ==================  ===================  ====================
+Tile   VDD   0.52%, 3.65 mV      0.288%, 2.02 mV      0.297%, 2.08 mV
+Tile   VSS   0.89%, 6.21 mV      0.283%, 1.98 mV      0.265%, 1.86 mV
+Top    VDD   15.5%               0.91%, 6.40 mV       0.971%, 6.80 mV
+Top    VSS   25.6%               1.14%, 8.00 mV       1.032%, 7.23 mV
+=====  ====  ==================  ===================  ====================
 
-The tile's worst VDD point is a clock buffer at (86.6, 125.6) um, and 2.02 mV
-is 0.32% of 0.63 V. At ``signoff-1`` the top's grid had no M8 or M9 over the
+In release 1.1 the tile's worst VDD point is a clock buffer at (67.5, 93.2)
+um, and 2.08 mV is 0.33% of 0.63 V. In release 1.0 it was a clock buffer at
+(86.6, 125.6) um. At ``signoff-1`` the top's grid had no M8 or M9 over the
 band, so the band's macros drew their current over M7 alone. A trial of the
 same grid style on the earlier layout, before the band grew, read 0.86% on
 VDD and 0.75% on VSS.
 
-The top's figures are those of the release sign-off (run ``signoff-2``),
-which counts each tile with the 41.2 mW of its own sign-off run, 452 mW in
-all. The worst VDD point is a clock tap buffer in the band at (799.5, 170.9)
-um, and the worst VSS point is the supply of ``u_tile5``, which sign-off
-feeds at the tile's middle. Both leave more than half of the top's share.
-An earlier partial run (``signoff-lane-2``) found no tile's current and read
-0.906% and 0.832% over the band and the ends alone. The drop maps of
-``signoff-2`` are ``runs/npml_lane_drop_VDD.png`` and
-``runs/npml_lane_drop_VSS.png`` (``make drop-maps``); no map of
-``signoff-1`` exists, since its voltage files were not kept.
+The top's figures count each tile with the power of its own sign-off run,
+37.2 mW in release 1.1 (411 mW in all) and 41.2 mW in release 1.0 (452 mW).
+In release 1.1 the worst VDD point is a buffer in the band at (464.8, 170.9)
+um, and the worst VSS point is the supply of ``u_tile3``, which sign-off
+feeds at the tile's middle. In release 1.0 they were a clock tap buffer in
+the band and the supply of ``u_tile5``. Both leave more than half of the
+top's share. An earlier partial run (``signoff-lane-2``) found no tile's
+current and read 0.906% and 0.832% over the band and the ends alone. The
+drop maps ``runs/npml_lane_drop_VDD.png`` and ``runs/npml_lane_drop_VSS.png``
+(``make drop-maps``) are those of ``signoff-4``, on the layouts that
+``signoff-5`` rebuilt with equal figures. No map of ``signoff-1`` exists,
+since its voltage files were not kept.

@@ -28,7 +28,7 @@ Blockage in the abstract        M1 to M9 over the whole outline
 ==============================  ==================================================
 
 No chip wire may cross the block, since its abstract blocks all metals
-(run ``route-lane-3``, read back in run ``views-2``).
+(run ``route-lane-4``, read back in run ``signoff-5``).
 
 Pins
 ----
@@ -71,21 +71,23 @@ Each clock has a tree inside the block, rooted at its pin. ``clk`` runs east
 on a spine along the top of the macro band, with one tap over the middle of
 each tile, and each tap clocks that tile and the macros and band registers
 above it. ``pclk`` has a separate tree at the east end, and the timing model
-gives its insertion as clock tree path arcs. Flat timing of both levels on
-sign-off parasitics gives these figures for ``clk`` (run ``flat-2``). Each
-sink counts at the mean of its early and late arrival, and the largest
-insertion is a late arrival.
+gives its insertion as clock tree path arcs. Inside both levels the
+registers that keep their value between loads are clocked through register
+clock gates, which stand among their flops as leaf drivers of the tree. Flat
+timing of both levels on sign-off parasitics gives these figures for ``clk``
+(run ``signoff-5``). Each sink counts at the mean of its early and late
+arrival, and the largest insertion is a late arrival.
 
 ===============================  ==============  ==============  =====
 Figure (ps)                      SS              FF              Limit
 ===============================  ==============  ==============  =====
-Earliest sink                    529.6           371.4
-Tile registers, mean per tile    539.3 to 548.1  397.5 to 405.3
-Latest sink                      558.1           408.7
-Largest insertion                592.0           435.3           650
-Skew over 85,644 sinks           28.5            37.3            120
-Local skew, tile to neighbour    8.0             7.3             30
-Local skew, tile to its macros   11.7            28.1            30
+Earliest sink                    517.3           371.0
+Tile registers, mean per tile    532.1 to 555.7  387.5 to 404.7
+Latest sink                      562.7           411.3
+Largest insertion                600.9           439.2           650
+Skew over 85,644 sinks           45.4            40.3            120
+Local skew, tile to neighbour    14.6            13.0            30
+Local skew, tile to its macros   16.3            18.5            30
 ===============================  ==============  ==============  =====
 
 The chip's tree must deliver ``clk`` to the FFE's launching and the PCS's
@@ -117,31 +119,29 @@ APB outputs                        pclk   5,000     0         output delay
 In mode ``shift`` every port has 3,000 ps either way at 10 ns.
 
 Seen from the pins, the timing model gives these figures, with 20 ps input
-slew, 5 fF load and the 5% derate of cell and net delays (run ``views-2``).
+slew, 5 fF load and the 5% derate of cell and net delays (run ``signoff-5``).
 A setup time below zero allows data after the edge at the pin. Each figure is
 the binding one of its group.
 
 ==================  ========================  ========  ========
 Ports               Figure                    SS (ps)   FF (ps)
 ==================  ========================  ========  ========
-``in_sample``       setup time                -193.6    -212.4
-                    hold time                 380.5     313.5
-``in_valid``        setup time                -210.5    -217.9
-                    hold time                 340.0     295.7
-``out_decision``    clock to output, late     875.0     551.9
-                    clock to output, early    675.7     441.9
-``out_valid``       clock to output, late     808.5     521.6
-                    clock to output, early    704.4     456.9
-APB inputs          setup time                679.4     262.7
-                    hold time                 222.1     179.3
-APB outputs         clock to output, late     948.1     530.5
-                    clock to output, early    520.1     322.3
+``in_sample``       setup time                -165.4    -197.4
+                    hold time                 376.2     310.3
+``in_valid``        setup time                -206.7    -217.9
+                    hold time                 348.5     291.0
+``out_decision``    clock to output, late     851.7     535.8
+                    clock to output, early    685.2     443.0
+``out_valid``       clock to output, late     809.7     518.1
+                    clock to output, early    704.3     453.7
+APB inputs          setup time                563.8     216.0
+                    hold time                 162.2     138.1
+APB outputs         clock to output, late     664.0     379.7
+                    clock to output, early    393.8     244.2
 ==================  ========================  ========  ========
 
-Each of these agrees with flat timing of the block within 0.5 ps. At single
-APB inputs the model differs by up to 9.2 ps at SS and 5.0 ps at FF, in the
-pessimistic direction at ``penable``, and it gives the setup time of
-``paddr[2]`` at FF 1.7 ps below flat timing.
+Each of these, and the figure of every single port, agrees with flat timing
+of the block within 0.5 ps at both corners.
 
 Note that the model's setup and hold arcs already hold the block's 5%
 derate, while its clock-to-output arcs are underated delays. Time the model
@@ -187,24 +187,23 @@ top, since the drops of the two levels add.
 Level                         Power (mW)  Current a rail  Share  Static drop
                                           at 0.63 V (mA)
 ============================  ==========  ==============  =====  ================================
-Tile (each of 8)              41.1        65              0.5%   0.288% VDD, 0.283% VSS
-Top, with the eight tiles     451.0       716             2.5%   from the release sign-off, see
-and the 32 macros                                                the README
+Tile (each of 8)              37.2        59              0.5%   0.297% VDD, 0.265% VSS
+Top, with the eight tiles     411.4       653             2.5%   0.971% VDD, 1.032% VSS
+and the 32 macros
 ============================  ==========  ==============  =====  ================================
 
-Power comes from sign-off's workload at 0.903 ns (run ``signoff-1``), and
-the tile's drop from run ``signoff-tile-2``. The eight tiles draw 328.6 mW of
-the 451.0 mW, and the top's cells and macros the rest. Each macro counts
-with at least 2.544 mW (run ``signoff-1``). The macro figures rest on the
+Power and drop come from sign-off's workload at 0.903 ns (run
+``signoff-5``). The eight tiles draw 297.4 mW of the 411.4 mW, and the top's
+cells and macros the rest. Each macro counts with at least 2.547 mW. The macro figures rest on the
 macro's typical-only Liberty and are estimates. Sign-off solves the drop at
 the 0.7 V of the typical corner and states it as a share of 0.7 V.
 
 The top's grid has M7 pairs of 0.544 um at a 10.8 um pitch, M8 straps of
 2.0 um at an 8.64 um pitch over the tiles' M6 supply pins (17 a rail in each
-tile), and M9 straps of 1.888 um at a 5.784 um pitch, with a VDD strap over
+tile), and M9 straps of 1.784 um at a 5.568 um pitch, with a VDD strap over
 the middle of each tile. The chip's bumps land on the M9 straps. The top's
 sign-off feeds the grid from the bump pattern below, written from the DEF of
-run ``route-lane-3``, so a chip that feeds the block in another pattern must
+run ``route-lane-4``, so a chip that feeds the block in another pattern must
 repeat the top's drop analysis.
 
 ==========================  =================================================
@@ -213,7 +212,7 @@ Item                        Value
 Rows                        8, one every 22.41 um (an eighth of the die
                             height), VDD and VSS alternating, the lowest VDD
                             row at y = 11.205 um
-Bumps in a row              one every 34.704 um (six M9 pitches), VDD bumps
+Bumps in a row              one every 33.408 um (six M9 pitches), VDD bumps
                             over the tiles' middles, VSS bumps half a bump
                             pitch off
 Count                       100 VDD, 104 VSS
@@ -224,7 +223,7 @@ The list of bumps is ``[power]`` in ``signoff/npml_lane.toml``, where each pad
 is given as nine points. ``scripts/bumps.py`` writes it from the top's final
 DEF, and ``make checks`` fails when the list and the DEF differ. The
 abstract's VDD and VSS pins hold the rails and straps on M1, M2 and M6 to M9,
-the M9 straps included (run ``views-2``).
+the M9 straps included (run ``signoff-5``).
 
 Scan
 ----
@@ -240,31 +239,29 @@ whole chain inverts.
 Chain    Clock    Flops      Of which in     Length   Inverts
                   at top     tiles
 =======  =======  =========  ==============  =======  ========
-0        clk      1,220      9,472           10,692   no
+0        clk      1,219      9,472           10,691   yes
 1        clk      1,224      9,472           10,696   no
-2        clk      1,223      9,472           10,695   yes
-3        clk      1,226      9,472           10,698   no
-4        clk      1,220      9,472           10,692   no
-5        clk      1,224      9,472           10,696   no
-6        clk      1,223      9,472           10,695   yes
+2        clk      1,222      9,472           10,694   no
+3        clk      1,225      9,472           10,697   yes
+4        clk      1,224      9,472           10,696   no
+5        clk      1,222      9,472           10,694   no
+6        clk      1,224      9,472           10,696   no
 7        clk      1,228      9,480           10,708   no
 8        pclk     42         0               42       no
 =======  =======  =========  ==============  =======  ========
 
 The figures are those that ``scripts/scan_chains.py`` traces in the routed
-netlists of release 1.0 (run ``route-lane-3``). In the gated netlists of run
-``signoff-4`` the chains of ``clk`` hold 1,221 to 1,228 top flops and 10,693
-to 10,708 flops in all, and chain 8 holds 42, and ``make scan-shift`` passed
-through all nine, every gated flop shifting through its gate's test enable.
+netlists of run ``signoff-5``, where ``make scan-shift`` passed through all
+nine chains, every gated flop shifting through its gate's test enable.
 
 Views
 -----
 
-The views in the table come from ``make views`` at commit 0300074, which the
-release run builds. ``make views-check`` reads each view back once in the tool
-that takes it and compares the top's timing model with flat timing. It last
-ran on the layouts of runs ``route-tile-2`` and ``route-lane-3`` (run
-``views-2``).
+The views in the table come from ``make views`` at commit b7cd371 (release
+1.1), which the release run builds. ``make views-check`` reads each view back
+once in the tool that takes it and compares the top's timing model with flat
+timing. It last ran on the layouts of runs ``route-tile-3`` and
+``route-lane-4``, built again from a clean checkout in run ``signoff-5``.
 
 =========  =========================================  ======================================
 View       File under ``build/``                      Content
@@ -304,10 +301,8 @@ in their first line, and the SDC views of both levels in their header
 comments for the macro budgets and derates. The macros' power is an estimate
 for the same reason.
 
-``signoff/pending`` is empty since commit 0300074, because the partial
-sign-offs of the current layouts (runs ``signoff-tile-2`` and
-``signoff-lane-2``) and flat timing (run ``flat-2``) passed the checks that
-they ran. Run ``signoff-lane-2`` counted the tiles with no power, so the top's
-static drop with the tiles' current, and the outcome of the whole sign-off,
-come from the release sign-off. The tightest margin in flat timing is the
-local skew of 28.1 ps between ``u_tile0`` and its macros at FF, against 30 ps.
+``signoff/pending`` is empty. The release run of release 1.1 (runs
+``signoff-5`` and ``release-1.1``) gave SIGNOFF PASS at both levels, and flat
+timing passed at SS and FF in both modes. The tightest margins are the hold
+slack of 4.6 ps at FF between two tap return stages of the top, and the
+tile's own hold slack of 5.7 ps at FF.
