@@ -89,7 +89,7 @@ Open, or not shown:
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: model, bench, both levels through detailed routing, early sign-off, equivalence and own checks, four parts at a time |
+| `make test` | the CI test: model, bench, both levels through detailed routing, early sign-off, equivalence and own checks, four parts at a time (1,542 s through `.ci/run` on a clean clone of eaa274a with an empty HOME) |
 | `make signoff` | both levels to GDS and views, the sign-off command at each level, and the own checks |
 | `make views` | GDS, netlists, LEF, Liberty and SPEF of both levels (see the integration notes) |
 | `make flat-timing` | flat timing of the top across both levels at SS and FF, in both modes |
