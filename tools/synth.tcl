@@ -33,6 +33,9 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 if {$::env(SYNTH_KEEP) ne ""} {
   set_keep_hierarchy -ports {*}$::env(SYNTH_KEEP)
 }
+foreach define $::env(SYNTH_DEFINES) {
+  read_rtl -define $define
+}
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 

@@ -7,7 +7,7 @@ MACRO_LIB_SS = $(KIT_LIB)/fakeregfile_128x64.lib
 # $(call synthesize,TOP,OUT_DIR,SDC,KEPT_MODULES,BLACK_BOXES,MACRO_LIBS)
 define synthesize
 mkdir -p $(2)
-THREADS=$(THREADS) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(3) SYNTH_KEEP="$(4)" SYNTH_BLACKBOXES="$(5)" \
+THREADS=$(THREADS) SYNTH_RTL="$(RTL)" SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=$(3) SYNTH_KEEP="$(4)" SYNTH_BLACKBOXES="$(5)" \
   SYNTH_MACRO_LIBS="$(6)" gatesyn tools/synth.tcl $(1) $(2) > $(2)/synth.log 2>&1
 endef
 
@@ -34,7 +34,7 @@ endef
 # $(call four_state,LOG[,ARGUMENT_FILE])
 KIT_SEQ_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 define four_state
-poppy sim $(RTL) rtl/lib/fakeregfile_128x64.sv -v $(KIT_SEQ_MODEL) -nospecify -f tb/npml_lane.f \
+poppy sim $(addprefix -D ,$(RTL_DEFINES)) $(RTL) rtl/lib/fakeregfile_128x64.sv -v $(KIT_SEQ_MODEL) -nospecify -f tb/npml_lane.f \
   --top npml_lane_tb --seed 1 --threads $(THREADS) +test=workload $(if $(2),-f $(2)) > $(1) 2>&1
 endef
 
@@ -47,7 +47,7 @@ define prove
 rm -rf $(2)
 mkdir -p $(2)/in
 gatesyn ref --top $(1) $(foreach box,$(5),--blackbox $(box)) $(foreach lib,$(CELL_LIBS) $(MACRO_LIB_SS),--lib $(lib)) \
-  --remove-port scan_out -o $(2)/in/ref.v $(RTL) > $(2)/ref.log 2>&1
+  --remove-port scan_out $(addprefix -D ,$(RTL_DEFINES)) -o $(2)/in/ref.v $(RTL) > $(2)/ref.log 2>&1
 tclsh tools/equivalence_netlist.tcl $(3) $(2)/in/net.v
 cp -r $(4) $(2)/in/stages
 sed -e "s|@TOP@|$(1)|" -e "s|@THREADS@|$(THREADS)|" \
