@@ -1,7 +1,12 @@
 package npml_pkg;
 
   // sizing
+  // engine count of the build, 8 unless NPML_ENGINES is defined
+`ifdef NPML_ENGINES
+  localparam int ENGINES = `NPML_ENGINES;
+`else
   localparam int ENGINES = 8;
+`endif
 
   localparam int LANE_ENGINES = 8 * ENGINES;
   localparam int PAYLOAD = 2304 / (LANE_ENGINES - 48);
