@@ -14,7 +14,7 @@ foreach corner $corners {
   }
   if {$design eq "npml_lane"} {
     read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
-    read_liberty -corner $corner build/tile_route/views/npml_tile_[string tolower $corner].lib
+    read_liberty -corner $corner $::env(BUILD)/tile_route/views/npml_tile_[string tolower $corner].lib
   }
 }
 

@@ -2,10 +2,10 @@ set design npml_lane
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/queries.tcl
-set reports build/lane_route/reports
+set reports $::env(BUILD)/lane_route/reports
 file mkdir $reports
 
-read_db build/lane_route/3_placed.odb
+read_db $::env(BUILD)/lane_route/3_placed.odb
 read_sdc flow/npml_lane.sdc
 source $platform/setRC.tcl
 set_dont_use $layout_dont_use
@@ -20,7 +20,6 @@ set spine_cell BUFx24_ASAP7_75t_SL
 set spine_master [$db findMaster $spine_cell]
 set die_h [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set spine_row_y [expr {$die_h - $edge_margin - $spine_height / 2}]
-set feed_step 160.0
 
 proc spine_buffer {name x} {
   global block spine_master spine_row_y
@@ -192,7 +191,7 @@ foreach inst $spine_insts {
 foreach inst $spine_insts {
   set_dont_touch [get_cells [$inst getName]]
 }
-create_ndr -name spine -width *2 -spacing *2
+create_ndr -name spine -width $spine_width -spacing *2
 foreach net $spine_nets {
   assign_ndr -ndr spine -net [$net getName]
   set_dont_touch [get_nets [$net getName]]
@@ -234,4 +233,4 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage $reports/4_cts
 spine_report $reports/4_cts_spine.txt
-write_db build/lane_route/4_cts.odb
+write_db $::env(BUILD)/lane_route/4_cts.odb

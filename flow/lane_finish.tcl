@@ -1,9 +1,9 @@
 set design npml_lane
 source flow/settings.tcl
 source flow/corners.tcl
-set reports build/lane_route/reports
+set reports $::env(BUILD)/lane_route/reports
 
-read_db build/lane_route/5_2_route.odb
+read_db $::env(BUILD)/lane_route/5_2_route.odb
 set ::clock_tree_built 1
 read_sdc flow/npml_lane.sdc
 set_propagated_clock [all_clocks]
@@ -19,14 +19,14 @@ global_connect
 check_placement -verbose
 
 # final database, written before extraction, which drops the router's patches
-write_db build/lane_route/6_final.odb
-write_def build/lane_route/6_final.def
-write_verilog build/lane_route/6_final.v
+write_db $::env(BUILD)/lane_route/6_final.odb
+write_def $::env(BUILD)/lane_route/6_final.def
+write_verilog $::env(BUILD)/lane_route/6_final.v
 
 # extracted timing
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/lane_route/6_final.spef
+write_spef $::env(BUILD)/lane_route/6_final.spef
 foreach corner $corners {
-  read_spef -corner $corner build/lane_route/6_final.spef
+  read_spef -corner $corner $::env(BUILD)/lane_route/6_final.spef
 }
 report_stage $reports/6_final

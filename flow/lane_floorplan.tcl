@@ -4,7 +4,7 @@ source flow/libraries.tcl
 source flow/queries.tcl
 source flow/lefs.tcl
 
-read_verilog build/synth/npml_lane/npml_lane.v
+read_verilog $::env(BUILD)/synth/npml_lane/npml_lane.v
 link_design npml_lane
 read_sdc flow/npml_lane.sdc
 source $platform/setRC.tcl
@@ -42,4 +42,4 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_mast
 source flow/lane_grid.tcl
 
 report_design_area
-write_db build/lane/1_floorplan.odb
+write_db $::env(BUILD)/lane/1_floorplan.odb

@@ -1,9 +1,9 @@
 set design npml_lane
 source flow/settings.tcl
 source flow/corners.tcl
-set reports build/lane_route/reports
+set reports $::env(BUILD)/lane_route/reports
 
-read_db build/lane_route/4_even.odb
+read_db $::env(BUILD)/lane_route/4_even.odb
 set ::clock_tree_built 1
 read_sdc flow/npml_lane.sdc
 set_propagated_clock [all_clocks]
@@ -54,7 +54,7 @@ if {$overflow > 10} {
 
 estimate_parasitics -global_routing
 report_stage $reports/5_1_repaired
-write_db build/lane_route/5_1_grt.odb
+write_db $::env(BUILD)/lane_route/5_1_grt.odb
 
 # detailed routing only with timing nearly met
 set period 903
@@ -66,4 +66,4 @@ if {$setup < -0.02 * $period || $hold < 0} {
 
 # detailed route
 detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-write_db build/lane_route/5_2_route.odb
+write_db $::env(BUILD)/lane_route/5_2_route.odb

@@ -1,9 +1,9 @@
 set design npml_lane
 source flow/settings.tcl
 source flow/corners.tcl
-set reports build/lane_route/reports
+set reports $::env(BUILD)/lane_route/reports
 
-read_db build/lane_route/4_cts.odb
+read_db $::env(BUILD)/lane_route/4_cts.odb
 set ::clock_tree_built 1
 read_sdc flow/npml_lane.sdc
 set_propagated_clock [all_clocks]
@@ -28,4 +28,4 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_stage $reports/4_even
-write_db build/lane_route/4_even.odb
+write_db $::env(BUILD)/lane_route/4_even.odb

@@ -13,7 +13,7 @@ foreach file [kit_liberty $platform $corner] {
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
 if {$design eq "npml_lane"} {
-  read_liberty build/tile_route/views/npml_tile_[string tolower $corner].lib
+  read_liberty $::env(BUILD)/tile_route/views/npml_tile_[string tolower $corner].lib
 }
 
 if {[info exists ::env(PNR_HOOKS)]} {

@@ -1,4 +1,4 @@
-TILE_ROUTE = build/tile_route
+TILE_ROUTE = $(BUILD)/tile_route
 ROUTE_COMMON = flow/settings.tcl flow/liberty.tcl flow/corners.tcl flow/npml_tile.sdc $(ROUTE_HOOKS)
 PYTHON_EXE ?= python3
 
@@ -10,9 +10,9 @@ route-tile: $(TILE_ROUTE)/5_2_route.odb
 finish-tile: $(TILE_ROUTE)/6_final.def $(TILE_ROUTE)/6_final.gds
 views-tile-route: $(TILE_ROUTE)/views/npml_tile_ss.lib $(TILE_ROUTE)/views/npml_tile_ff.lib $(TILE_ROUTE)/views/npml_tile_tt.lib
 
-$(TILE_ROUTE)/3_placed.odb: build/tile/3_placed.def
+$(TILE_ROUTE)/3_placed.odb: $(BUILD)/tile/3_placed.def
 	mkdir -p $(@D)
-	cp build/tile/3_placed.odb $@
+	cp $(BUILD)/tile/3_placed.odb $@
 
 $(TILE_ROUTE)/4_cts.odb: $(TILE_ROUTE)/3_placed.odb flow/tile_cts.tcl flow/clock_gates.tcl flow/queries.tcl $(ROUTE_COMMON)
 	$(call layout,flow/tile_cts.tcl,$(TILE_ROUTE)/4_cts.log,ROUTE_HOOKS=$(ROUTE_HOOKS))
@@ -46,7 +46,7 @@ $(TILE_ROUTE)/views/npml_tile_tt.lib: $(TILE_ROUTE)/6_final.def flow/tile_final_
 	$(call layout,flow/tile_final_views.tcl,$(TILE_ROUTE)/views_tt.log,CORNERS=TT)
 
 # top: clock spine and trees, routing, finishing and the hand-off views
-LANE_ROUTE = build/lane_route
+LANE_ROUTE = $(BUILD)/lane_route
 LANE_ROUTE_COMMON = flow/settings.tcl flow/corners.tcl flow/npml_lane.sdc $(ROUTE_HOOKS) $(TILE_ROUTE)/views/npml_tile_ss.lib $(TILE_ROUTE)/views/npml_tile_ff.lib
 
 .PHONY: cts-lane route-lane finish-lane views-lane
@@ -56,9 +56,9 @@ route-lane: $(LANE_ROUTE)/5_2_route.odb
 finish-lane: $(LANE_ROUTE)/6_final.def $(LANE_ROUTE)/6_final.gds
 views-lane: $(LANE_ROUTE)/views/npml_lane_ss.lib $(LANE_ROUTE)/views/npml_lane_ff.lib $(LANE_ROUTE)/views/npml_lane_tt.lib
 
-$(LANE_ROUTE)/3_placed.odb: build/lane/3_placed.def
+$(LANE_ROUTE)/3_placed.odb: $(BUILD)/lane/3_placed.def
 	mkdir -p $(@D)
-	cp build/lane/3_placed.odb $@
+	cp $(BUILD)/lane/3_placed.odb $@
 
 $(LANE_ROUTE)/4_cts.odb: $(LANE_ROUTE)/3_placed.odb flow/lane_cts.tcl flow/lane_spine_report.tcl flow/queries.tcl flow/clock_gates.tcl $(LANE_ROUTE_COMMON)
 	$(call layout,flow/lane_cts.tcl,$(LANE_ROUTE)/4_cts.log,ROUTE_HOOKS=$(ROUTE_HOOKS))
@@ -76,7 +76,7 @@ $(LANE_ROUTE)/6_final.odb $(LANE_ROUTE)/6_final.v $(LANE_ROUTE)/6_final.spef: $(
 
 # the tiles' layout goes in whole; the macro model has no layout of its own
 $(LANE_ROUTE)/6_final.gds: $(LANE_ROUTE)/6_final.def $(TILE_ROUTE)/6_final.gds $(TILE_ROUTE)/views/npml_tile.lef flow/merge_gds.py
-	$(PYTHON_EXE) flow/merge_gds.py $< $@ --lef build/lane/fakeregfile_128x64.lef \
+	$(PYTHON_EXE) flow/merge_gds.py $< $@ --lef $(BUILD)/lane/fakeregfile_128x64.lef \
 	  --lef $(TILE_ROUTE)/views/npml_tile.lef --gds $(TILE_ROUTE)/6_final.gds --allow-empty 'fakeregfile_128x64' > $(LANE_ROUTE)/6_gds.log 2>&1
 
 # one corner a session, or every view takes the slow clock-to-output

@@ -1,8 +1,18 @@
+# configuration, as the sign-off levels name it
+set engines $::env(ENGINES)
+set config [expr {$engines == 12 ? "npml12" : "npml"}]
+
 # floorplan
 set site asap7sc7p5t
 set row_height 0.270
-set tile_width 90.72
-set tile_height 136.08
+# tile outline of each configuration, from its synthesized area at 68% utilization
+if {$engines == 12} {
+  set tile_width 108.0
+  set tile_height 159.84
+} else {
+  set tile_width 90.72
+  set tile_height 136.08
+}
 set tile_utilization 0.68
 set channel 9.504
 set west_end 25.92
@@ -36,7 +46,13 @@ set scan_excluded {*sync_stage* *reset_stage* *reset_hold*}
 set window_alley_at 0.20
 set survivor_alley_at 0.55
 set traceback_pins_at 0.80
-set clock_pins_at 0.92
+# The 12-engine tile takes its clock in the gap between the window and survivor pins, under
+# the spine's tap over its middle, which shortens the tap's wire and the tile's own tree.
+if {$engines == 12} {
+  set clock_pins_at 0.435
+} else {
+  set clock_pins_at 0.92
+}
 
 # power grid
 set rail_width 0.018
@@ -48,10 +64,23 @@ set tile_m6_width 0.288
 set tile_m6_spacing 0.096
 set tile_m6_pitch 8.64
 set tile_m6_offset 2.16
-set tile_m6_north_offset 135.312
+if {$engines == 12} {
+  set tile_m6_north_offset 159.072
+} else {
+  set tile_m6_north_offset 135.312
+}
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*DC_ASAP7* DHL* DLL*}
 
 # clock tree
+# The 12-engine strip is 140 um longer. Its spine runs on wires of 0.16 um, the first wide
+# width of M6 and M7, with repeaters 200 um apart on the feed.
+if {$engines == 12} {
+  set spine_width 0.16
+  set feed_step 200.0
+} else {
+  set spine_width *2
+  set feed_step 160.0
+}
 # A register gate drives no more flops than a leaf buffer of the tree, with a drive for its load.
 set gate_most_sinks 24
 set gate_sizes {8 ICGx2_ASAP7_75t_SL 16 ICGx3_ASAP7_75t_SL 24 ICGx4_ASAP7_75t_SL}

@@ -1,10 +1,10 @@
 set design npml_tile
 source flow/settings.tcl
 source flow/corners.tcl
-set reports build/tile_route/reports
+set reports $::env(BUILD)/tile_route/reports
 file mkdir $reports
 
-read_db build/tile_route/3_placed.odb
+read_db $::env(BUILD)/tile_route/3_placed.odb
 read_sdc flow/npml_tile.sdc
 source $platform/setRC.tcl
 set_dont_use $layout_dont_use
@@ -55,4 +55,4 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_stage $reports/4_cts
-write_db build/tile_route/4_cts.odb
+write_db $::env(BUILD)/tile_route/4_cts.odb

@@ -1,16 +1,16 @@
 set design npml_tile
 source flow/settings.tcl
 source flow/corners.tcl
-set reports build/tile_route/reports
+set reports $::env(BUILD)/tile_route/reports
 
-read_db build/tile_route/5_2_route.odb
+read_db $::env(BUILD)/tile_route/5_2_route.odb
 set ::clock_tree_built 1
 read_sdc flow/npml_tile.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $layout_dont_use
 foreach corner $corners {
-  read_spef -corner $corner build/tile_route/5_2_route.spef
+  read_spef -corner $corner $::env(BUILD)/tile_route/5_2_route.spef
 }
 report_stage $reports/5_3_before
 set block [ord::get_db_block]
@@ -62,4 +62,4 @@ if {[llength $added] > 0} {
   file copy -force $reports/5_2_route_drc.rpt $reports/5_3_eco_drc.rpt
 }
 report_stage $reports/5_3_after
-write_db build/tile_route/5_3_eco.odb
+write_db $::env(BUILD)/tile_route/5_3_eco.odb

@@ -3,16 +3,16 @@ source flow/settings.tcl
 source flow/corners.tcl
 set corner [lindex $corners 0]
 set name npml_tile_[string tolower $corner]
-set views build/tile_route/views
+set views $::env(BUILD)/tile_route/views
 file mkdir $views
 
-read_db build/tile_route/6_final.odb
+read_db $::env(BUILD)/tile_route/6_final.odb
 # views take no driving cell, which would count the slow library into every arc
 set ::env(VIEW_SDC) 1
 set ::clock_tree_built 1
 read_sdc flow/npml_tile.sdc
 set_propagated_clock [all_clocks]
-read_spef build/tile_route/6_final.spef
+read_spef $::env(BUILD)/tile_route/6_final.spef
 
 write_timing_model -library_name $name $views/$name.lib
 if {$corner eq "SS"} {

@@ -4,7 +4,7 @@ source flow/libraries.tcl
 source flow/queries.tcl
 source flow/lefs.tcl
 
-read_verilog build/synth/npml_tile/npml_tile.v
+read_verilog $::env(BUILD)/synth/npml_tile/npml_tile.v
 link_design npml_tile
 read_sdc flow/npml_tile.sdc
 source $platform/setRC.tcl
@@ -27,4 +27,4 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_mast
 source flow/tile_grid.tcl
 
 report_design_area
-write_db build/tile/1_floorplan.odb
+write_db $::env(BUILD)/tile/1_floorplan.odb

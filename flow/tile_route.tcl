@@ -1,9 +1,9 @@
 set design npml_tile
 source flow/settings.tcl
 source flow/corners.tcl
-set reports build/tile_route/reports
+set reports $::env(BUILD)/tile_route/reports
 
-read_db build/tile_route/4_cts.odb
+read_db $::env(BUILD)/tile_route/4_cts.odb
 set ::clock_tree_built 1
 read_sdc flow/npml_tile.sdc
 set_propagated_clock [all_clocks]
@@ -40,7 +40,7 @@ if {$markers ne "NULL" && [$markers getMarkerCount] > 0} {
 
 estimate_parasitics -global_routing
 report_stage $reports/5_1_repaired
-write_db build/tile_route/5_1_grt.odb
+write_db $::env(BUILD)/tile_route/5_1_grt.odb
 
 # detailed routing only with timing nearly met
 # Up to 2% of the period is left to the router and extraction, which read about 10 ps better than this estimate.
@@ -55,4 +55,4 @@ if {$setup < -0.02 * $period || $hold < -5} {
 
 # detailed route
 detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
-write_db build/tile_route/5_2_route.odb
+write_db $::env(BUILD)/tile_route/5_2_route.odb

@@ -1,8 +1,8 @@
 # constraint views of both levels, the read-back of every view, and the top's model against flat timing
 # VIEW_LAYOUTS is the folder that holds tile_route/ and lane_route/.
-VIEW_LAYOUTS ?= build
+VIEW_LAYOUTS ?= $(BUILD)
 VIEW_MODES = func shift
-HANDOFF = build/handoff
+HANDOFF = $(BUILD)/handoff
 PYTHON_EXE ?= python3
 
 VIEW_SDC = $(foreach level,tile lane,$(foreach mode,$(VIEW_MODES),$(VIEW_LAYOUTS)/$(level)_route/views/npml_$(level)_$(mode).sdc))

@@ -2,7 +2,7 @@
 
 set level $::env(LEVEL)
 set design [expr {$level eq "tile" ? "npml_tile" : "npml_lane"}]
-set def build/$level/3_placed.def
+set def $::env(BUILD)/$level/3_placed.def
 if {[info exists ::env(DEF)]} {
   set def $::env(DEF)
 }
@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
 }
 
 # routing layers against the locked limits
-set limits [read [open signoff/$design.limits.toml]]
+set limits [read [open signoff/${config}_$level.limits.toml]]
 regexp {top_layer\s*=\s*"(\S+)"} $limits -> top_layer
 regexp {top_supply_layer\s*=\s*"(\S+)"} $limits -> top_supply_layer
 set signal_layers [expr {$level eq "tile" ? $tile_signal_layers : $lane_signal_layers}]
@@ -184,6 +184,12 @@ dict for {name chain} $scan_flops {
 }
 
 if {$level eq "tile"} {
+  # outline of this configuration's tile
+  puts [format "outline %.3f x %.3f um" $die_w $die_h]
+  if {abs($die_w - $tile_width) > 0.001 || abs($die_h - $tile_height) > 0.001} {
+    fail [format "outline %.3f x %.3f um, the %s tile is %.3f x %.3f um" $die_w $die_h $config $tile_width $tile_height]
+  }
+
   # utilization of the tile
   set core [$block getCoreArea]
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]

@@ -7,7 +7,7 @@ set layouts build
 if {[info exists ::env(LAYOUTS)]} {
   set layouts $::env(LAYOUTS)
 }
-set work build/handoff/model_vs_flat
+set work $::env(BUILD)/handoff/model_vs_flat
 if {[info exists ::env(WORK)]} {
   set work $::env(WORK)
 }

@@ -1,4 +1,4 @@
-MUTANT_DIR ?= build/mutants
+MUTANT_DIR ?= $(BUILD)/mutants
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -13,7 +13,7 @@ endef
 # the unit and its copy give the same outputs from any equal state
 # $(call mutant_prove,CASE,UNIT[,READ_OPTIONS[,UNMATCHED_NAMES]])
 define mutant_prove
-TMPDIR=/tmp MUTANT_UNIT=$(2) MUTANT_COPY=$(MUTANT_DIR)/$(1)/$(2).sv MUTANT_OPTIONS="$(3)" MUTANT_UNMATCHED="$(4)" \
+TMPDIR=/tmp MUTANT_UNIT=$(2) MUTANT_COPY=$(MUTANT_DIR)/$(1)/$(2).sv MUTANT_OPTIONS="$(addprefix -D ,$(RTL_DEFINES)) $(3)" MUTANT_UNMATCHED="$(4)" \
   yosys -c scripts/mutant_proof.tcl > $(MUTANT_DIR)/$(1)/proof.log 2>&1
 endef
 
@@ -28,9 +28,9 @@ endef
 # $(call mutant_bench,CASE[,UNIT])
 define mutant_bench
 mkdir -p $(MUTANT_DIR)/$(1)
-verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps $(addprefix -D,$(RTL_DEFINES)) \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v rtl/lib/fakeregfile_128x64.sv \
-  $$(python3 -c "import json; d = json.load(open('designs/npml_lane.json')); \
+  $$(python3 -c "import json; d = json.load(open('designs/$(LANE_LEVEL).json')); \
     print(' '.join(d['files'] + d['bench']['files']).replace('rtl/$(2).sv', '$(MUTANT_DIR)/$(1)/$(2).sv'))") \
   tb/npml_lane_checks.sv --top-module npml_lane_tb -Mdir $(MUTANT_DIR)/$(1)/obj -o bench > $(MUTANT_DIR)/$(1)/build.log 2>&1
 endef
@@ -61,7 +61,7 @@ mutant-proofs:
 bench-checks:
 	rm -rf $(MUTANT_DIR)/bench_checks* $(MUTANT_DIR)/bench_gaps*
 	$(call mutant_bench,bench_checks)
-	python3 -c "import json; print('\n'.join(json.load(open('designs/npml_lane.json'))['bench']['plusargs']))" | \
+	python3 -c "import json; print('\n'.join(json.load(open('designs/$(LANE_LEVEL).json'))['bench']['plusargs']))" | \
 	while read -r run; do \
 	  log=$(MUTANT_DIR)/bench_checks/$$(echo $$run | tr -cd 'a-z_').log; \
 	  $(MUTANT_DIR)/bench_checks/obj/bench $$run > $$log 2>&1 && grep -qx 'BENCH PASS' $$log && ! grep -q '%Error' $$log \

@@ -27,4 +27,4 @@ if {$level eq "lane"} {
   lappend options -display_option [list "Misc/Instances/Blockages" false]
 }
 set width [expr {$level eq "tile" ? 400 : 900}]
-save_image {*}$options -width $width runs/${design}_${stage}.png
+save_image {*}$options -width $width runs/${config}_${level}_${stage}.png

@@ -4,7 +4,7 @@ if {$level ni {tile lane}} {
   exit 1
 }
 set design npml_$level
-set layouts build
+set layouts $::env(BUILD)
 if {[info exists ::env(LAYOUTS)]} {
   set layouts $::env(LAYOUTS)
 }

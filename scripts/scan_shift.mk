@@ -1,9 +1,9 @@
 include tools/scan_shift.mk
 
-TILE_NETLIST ?= build/tile_route/6_final.v
-LANE_NETLIST ?= build/lane_route/6_final.v
+TILE_NETLIST ?= $(BUILD)/tile_route/6_final.v
+LANE_NETLIST ?= $(BUILD)/lane_route/6_final.v
 
-SCAN_DIR = build/scan_shift
+SCAN_DIR = $(BUILD)/scan_shift
 SCAN_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_CELL_MODELS = $(wildcard $(SCAN_CELL_DIR)/asap7sc7p5t_*.v) $(SCAN_CELL_DIR)/empty.v
 SCAN_MACRO_MODEL = rtl/lib/fakeregfile_128x64.sv
