@@ -3,7 +3,7 @@ release-1.0: the release bars at both levels
 
 ``signoff run --release`` ran once at each level on the layouts of
 ``signoff-2``, in a clean clone of commit 0300074 (release 1.0) beside the
-shared lock, each with a folder of its own (``--out build/release/LEVEL``),
+locked limits, each with a folder of its own (``--out build/release/LEVEL``),
 so that the tile's sign-off folder of ``signoff-2`` stayed in place for the
 top's power and level checks. Nothing was rebuilt. The tile ran with ``-j 6``
 from 04:05 to 04:56, and the top with ``-j 8`` from 05:11 to 06:19.
