@@ -149,16 +149,23 @@ checks: check-floorplan $(TILE_VIEWS)/npml_tile.lef $(TILE_LAST).v $(LANE_LAST).
 	if python3 scripts/bumps.py $(LANE_LAST).def signoff/$(OTHER_CONFIG)_lane.toml $(TILE_VIEWS)/npml_tile.lef --check \
 	  > /dev/null 2>&1; then echo "bump check passed the other configuration's pattern"; exit 1; fi
 	echo "bump check fails on the other configuration's pattern, as it must"
-	tclsh scripts/gating_check.tcl tile $(TILE_LAST).v $(BUILD)/synth/npml_tile/stages/ladder.txt doc/spec.rst \
+	tclsh scripts/gating_check.tcl $(ENGINES) tile $(TILE_LAST).v $(BUILD)/synth/npml_tile/stages/ladder.txt doc/spec.rst \
 	  > $(BUILD)/tile_route/gating.log || { grep -v '^  ' $(BUILD)/tile_route/gating.log; exit 1; }
 	tail -1 $(BUILD)/tile_route/gating.log
-	tclsh scripts/gating_check.tcl lane $(LANE_LAST).v $(BUILD)/synth/npml_lane/stages/ladder.txt doc/spec.rst \
+	tclsh scripts/gating_check.tcl $(ENGINES) lane $(LANE_LAST).v $(BUILD)/synth/npml_lane/stages/ladder.txt doc/spec.rst \
 	  > $(BUILD)/lane_route/gating.log || { grep -v '^  ' $(BUILD)/lane_route/gating.log; exit 1; }
 	tail -1 $(BUILD)/lane_route/gating.log
+	if tclsh scripts/gating_check.tcl $(OTHER_ENGINES) tile $(TILE_LAST).v $(BUILD)/synth/npml_tile/stages/ladder.txt doc/spec.rst \
+	  > $(BUILD)/tile_route/gating_other.log; then echo "gating check passed the tile on the counts at $(OTHER_ENGINES) engines"; exit 1; fi
+	grep '^FAIL: .* gives [0-9]* flops at $(OTHER_ENGINES) engines' $(BUILD)/tile_route/gating_other.log
+	if tclsh scripts/gating_check.tcl $(OTHER_ENGINES) lane $(LANE_LAST).v $(BUILD)/synth/npml_lane/stages/ladder.txt doc/spec.rst \
+	  > $(BUILD)/lane_route/gating_other.log; then echo "gating check passed the top on the counts at $(OTHER_ENGINES) engines"; exit 1; fi
+	grep '^FAIL: .* gives [0-9]* flops at $(OTHER_ENGINES) engines' $(BUILD)/lane_route/gating_other.log
+	echo "gating check fails on the counts at $(OTHER_ENGINES) engines, as it must"
 	sed -f tests/cases/gating_unlisted.sed doc/spec.rst > $(BUILD)/lane_route/spec_unlisted.rst
-	if tclsh scripts/gating_check.tcl tile $(TILE_LAST).v $(BUILD)/synth/npml_tile/stages/ladder.txt $(BUILD)/lane_route/spec_unlisted.rst \
+	if tclsh scripts/gating_check.tcl $(ENGINES) tile $(TILE_LAST).v $(BUILD)/synth/npml_tile/stages/ladder.txt $(BUILD)/lane_route/spec_unlisted.rst \
 	  > $(BUILD)/lane_route/gating_unlisted.log 2>&1 \
-	  && tclsh scripts/gating_check.tcl lane $(LANE_LAST).v $(BUILD)/synth/npml_lane/stages/ladder.txt $(BUILD)/lane_route/spec_unlisted.rst \
+	  && tclsh scripts/gating_check.tcl $(ENGINES) lane $(LANE_LAST).v $(BUILD)/synth/npml_lane/stages/ladder.txt $(BUILD)/lane_route/spec_unlisted.rst \
 	  >> $(BUILD)/lane_route/gating_unlisted.log 2>&1; then echo "gating check passed an unlisted group"; exit 1; fi
 	grep '^FAIL: group .* not listed' $(BUILD)/lane_route/gating_unlisted.log
 	echo "gating check fails on an unlisted group, as it must"

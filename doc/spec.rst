@@ -54,13 +54,44 @@ ENGINES    N    Payload L     W        Block B     Window rows    Survivor rows
 
 W = L / 48 is the payload in words, B = L + 48 is the block length in symbols,
 and the rotation period is P = 8 x ``ENGINES`` x W slots, which equals B.
-``ENGINES`` is 8. The first synthesis at 12 engines gave 83,243 cells a tile
-(6,315 an engine), about 700,000 cells in the lane as placed. At 8 engines a
-tile synthesizes to 58,532 cells and places at 60,182, and the lane places at
-534,253 cells with the top's 52,797. Of the supported values, 8 comes nearest
-the planned 310,000, and the planned size of the lane is corrected to about
-535,000 placed cells, because an engine needs about 6,100 cells for its 64
-candidates, recursion and whitening.
+
+``ENGINES`` is set at build time by the define ``NPML_ENGINES`` and is 8
+without it. The lane is released at 8 engines, the supported value whose
+placed size comes nearest the planned 310,000 cells, and the planned size of
+that lane is corrected to its placed 520,090 cells. The derivative is built
+from the same RTL at 12 engines, the only supported value whose latency meets
+the budget of 196 cycles (see Latency), and is signed off as ``npml12_tile``
+and ``npml12_lane``.
+
+.. table:: Cells of each configuration
+
+   ===================  ============================  ============================
+   Figure               8 engines (release 1.1)       12 engines
+   ===================  ============================  ============================
+   Tile, synthesized    53,228 cells, 7,339.7 um2     75,967 cells, 10,243.4 um2
+   Tile, placed         59,227 cells                  about 84,300 cells (estimate)
+   Top, placed          46,274 cells                  not yet placed
+   Lane, placed         520,090 cells                 about 721,000 cells (estimate)
+   ===================  ============================  ============================
+
+The 8-engine figures are those of the release 1.1 sign-off. The 12-engine
+tile was synthesized with its register clock gates (``make ENGINES=12
+synth-tile``), and 12,216 of its cells are registers. The planned figures were
+about 77,000 cells and 10,400 um2, scaled from the ungated synthesis at 12
+engines (83,243 cells, 11,025 um2) by what the gates saved at 8. The four
+extra engines cost 22,739 cells, about 5,700 an engine with its share of the
+window reader and survivor writer, and the tile stays below the 110,000
+synthesized cells that one level's sign-off fits on this machine.
+
+The placed counts at 12 engines are estimates until the derivative is placed,
+and the placed figures will replace them. In release 1.1 the tile placed at
+1.11 times its synthesized cells (59,227 against 53,228), and the 12-engine
+tile is taken at the same ratio. The top placed at 1.74 times its own
+synthesized cells (46,274 against 26,652), so the tile's ratio is not applied
+to the lane as a whole, and the top is taken at its 8-engine placed count
+until it is placed at 12 engines. The planned size of the derivative is
+therefore corrected from about 735,000 placed cells (8 x 86,000 and a top of
+47,000) to about 8 x 84,300 + 46,274, or 721,000.
 
 Ten engines would need one and a half words of payload, and eleven give no
 whole payload. Seven need 336 samples of window for each engine, which exceeds
@@ -265,14 +296,26 @@ Warm-up word on ``sin_``          jW - 1
 First payload word on ``sin_``    jW
 Nominal start N                   jW + 3
 Engine start A (stagger)          N + e div 2
+Window row i write presented      N + i div 2 - 2 (rows 2p and 2p + 1 together)
 Window row i read address held    A + 8i (read data in the next cycle)
 Window row i at the engine        A + 8i + 2
-Survivor row r written            by the end of A + 8r + 43
-Block-done notice on ``tb_``      in the cycle in which the last survivor
-                                  row's write is presented, by N + B + 16
-Traceback read addresses held     from N + B + 20, rows 6W + 2 down to 0,
-                                  two rows a cycle
+Survivor row r write presented    A + 8r + 38
+Block-done notice on ``tb_``      A + B + 6, with the last survivor row's write
+Latest notice that the traceback  N + B + 18 (it decides the read start in
+takes                             N + B + 19)
+Traceback read address of row r   N + B + 3W + 21 - r div 2, so from N + B + 20
+                                  (row 6W + 2 alone) down to rows 1 and 0, two
+                                  rows a cycle
+Word 0 of the block held in the   from N + B + 3W + 26
+traceback
+Word w inserted on the bus        N + B + 43 + w
 ================================  ==============================================
+
+A macro port takes the address held in cycle c at the edge that ends c. A
+write is stored at that edge, and a read returns its row in cycle c + 1, so a
+read sees a write only from the cycle after the write. A read in the cycle of
+a write to the same row would return the old row, and the schedule never lets
+the two meet.
 
 The tile starts block j from its first payload word, so block 0 after a reset
 starts although its warm-up word was never seen, and that word counts as
@@ -281,6 +324,69 @@ the two engines of a pair on opposite macros. The traceback starts each block
 at a fixed offset from its nominal start, so its reads of successive blocks of
 a tile are exactly 8W cycles apart, and each block takes ceil((6W + 3) / 2)
 cycles (5, 8 or 11) of them.
+
+Schedule margins
+~~~~~~~~~~~~~~~~
+
+The margin of two ordered events is the number of cycles by which the earlier
+one can move later, with the later one in place, before a result changes. It
+is the number of register stages that the earlier event's path can still take.
+In the formulas e is the engine, i the window row and r the survivor row, and
+the least value is that of the worst row and engine.
+
+.. table:: Margins of the block schedule
+
+   =====================================  =================================  ==================  ====  ====  ====
+   Earlier event, then later event        Margin (cycles)                    Least at            12    9     8
+   =====================================  =================================  ==================  ====  ====  ====
+   window row i written, then read        8i - i div 2 + e div 2 + 1         row 0, engines 0    1     1     1
+                                                                             and 1
+   window row i read, then written for    B - 8i + i div 2 - e div 2 - 3     row 6W + 5, last    5     9     13
+   the engine's next block                                                   pair of engines
+   survivor row r written, then read by   B + 3W - 18 - 8r - r div 2         row 6W + 2, last    8     9     10
+   the traceback                          - e div 2                          pair of engines
+   block-done notice, then taken by the   12 - e div 2                       last pair of        7     8     9
+   traceback (N + B + 18)                                                    engines
+   survivor row r read, then written for  8r + r div 2 + e div 2 + 16 - 3W   row 0, engines 0    13    10    7
+   the engine's next block                                                   and 1
+   word 0 held in the traceback, then     17 - 3W                            every block         14    11    8
+   inserted on the bus
+   =====================================  =================================  ==================  ====  ====  ====
+
+Every margin is derived from the RTL. The event cycles of the schedule table,
+and the least value of each margin, were also seen in the workload run of the
+lane testbench at 8, 9 and 12 engines, built with probes in a copy of the
+RTL outside the repository. Every probed event fell in the cycle that the table
+gives. At 12 engines the last survivor row of a block on engine 10 or 11 is
+written in N + 107 and read in N + 116, and its notice is presented in N + 107,
+7 cycles before the latest cycle that the traceback takes.
+
+A register stage leaves the latency unchanged only on the paths below, and
+only while every margin that it moves stays at zero or above. A stage moves
+every event after it on its path, so stages on one path add up, and the
+window read address, the engine side and the survivor writer share the
+notice's margin.
+
+.. table:: Register stages that a path can take
+
+   ===============================================  ====  ====  ====  =========================================
+   Path                                             12    9     8     Limited by
+   ===============================================  ====  ====  ====  =========================================
+   window writer, from staging to the write port    1     1     1     window row written, then read
+   window read address, ahead of the macros         5     8     9     window reuse at 12, the notice at 9 and 8
+   window read data, the rows into an engine with   7     8     9     the notice
+   their flags and taps, and the survivor writer
+   traceback, ahead of its survivor read address    13    10    7     survivor reuse
+   traceback, from survivor read data to the held   14    11    8     word 0 held, then inserted
+   words
+   ===============================================  ====  ====  ====  =========================================
+
+No stage can go into the add-compare-select recursion or between the
+candidates and the recursion, because the candidates are formed one step ahead
+of it. A stage elsewhere on a word's path moves the latency (see Latency).
+After any stage is added, the margins are derived again, and the RTL's assertions of no read
+before write and of every block ready before its bus slot are run in the
+testbench at 8 and 12 engines.
 
 Traceback and decision bus
 --------------------------
@@ -291,6 +397,20 @@ four states at the row's end, the state at its start and the eight symbols
 between), and resolves the maps from the block's end state. It then places the
 block's W payload words on the decision bus, each in the slot that leads to
 its fixed output cycle.
+
+A block's words stay in the traceback from its first resolved pair until its
+last word is inserted, which can overlap the next blocks of the position. The
+traceback holds the words of as many blocks as that overlap needs, rounded up
+to a divisor of ``ENGINES``, and the block of engine e uses entry e mod that
+number.
+
+=========  ===============
+ENGINES    Blocks held
+=========  ===============
+12         3
+9          3
+8          1
+=========  ===============
 
 The decision bus is 96 bits plus a valid bit, registered at every tile
 position and carried east to ``out_decision``. A word's decisions travel east
@@ -311,11 +431,21 @@ ENGINES    LAT (cycles)
 8          248
 =========  ===============
 
-LAT = B + 56. At 12 engines it lies within the budget of 196 cycles. It is made
-of 2 cycles of input stage and feeder, 8 stream and decision-bus hops, the 4
-cycles from the warm-up word to the nominal start, up to 5 cycles of stagger,
-the B trellis steps with the engine's read and candidate pipeline, the
-traceback and its reordering, and 1 cycle at the output.
+LAT = B + 56, so the latency is exactly 152 cycles at 12 engines, within the
+budget of 196 cycles, and 248 at 8. A word sampled at edge t is on the first
+tile's stream input from edge t + 1, through the input stage and the feeder,
+and on tile k's k cycles later. In tile k's local time its decisions are
+inserted on the decision bus B + 46 cycles after the word arrived there
+(N + B + 43 + w for word w of a block, see Schedule). The decision stages of
+positions k to 7 then take 8 - k cycles and the output stage 1, and the sum
+1 + k + (B + 46) + (8 - k) + 1 is B + 56 at every position.
+
+The insertion slot is fixed by the slot number on the stream, not by the time
+at which an engine or the traceback finishes. A register stage in the window
+writer, window reader, engines, survivor writer or traceback therefore leaves
+the latency unchanged, as long as it keeps within the schedule margins (see
+Schedule margins). A stage in the input stage, feeder, stream hops, decision
+stages or output stage adds a cycle to it.
 
 Adaptation
 ----------
@@ -472,53 +602,65 @@ read row, the trellis metrics and candidates, the stream hops and the input,
 feeder and output stages.
 
 The groups were taken from the registers that synthesis of release 1.0 built
-with an enable. Duty is the share of cycles in which the group loads at 8
-engines.
+with an enable. Flops and duty are given at 8 and at 12 engines a tile, and
+each flop count is that of the configuration's own synthesis. Duty is the
+share of cycles in which the group loads. At 8 engines it follows the block
+schedule, as the workload run of release 1.0 confirmed (see Power of register
+clock gating). At 12 engines it is derived from the schedule alone. With
+W = 1 a tile starts a block every 8 cycles and an engine every 96, a block
+has 12 window rows and 9 survivor rows, and the twelve engines read 12 window
+rows every 8 cycles on the two read ports.
 
 .. table:: Gated groups of the tile
 
-   ===============  ==============================================  =====  ===========================  =========
-   Unit             Registers                                       Flops  Enable                       Duty
-   ===============  ==============================================  =====  ===========================  =========
-   window writer    ``stage`` (18 rows, one gate each)              1,152  ``capture`` of the row       1 or 2/24
-   window writer    ``swin0_waddr``, ``swin0_wdata``                   71  ``pair_valid``               12/24
-   window writer    ``swin1_waddr``, ``swin1_wdata``                   71  ``pair_valid``               12/24
-   window reader    ``row`` (one gate an engine)                       40  ``active`` of the engine     1/8
-   window reader    ``payload_valid`` (one gate an engine)             24  last row of a block          1/192
-   window reader    ``swin0_raddr``, ``swin1_raddr``                   14  ``read_enable`` of the port  1/2
-   window reader    ``tap`` (two sets)                                 94  ``word_capture[1]`` by set   1/48
-   engine           ``row_index``, ``sample_erased``                   48  ``row_load``                 1/8
-   engine           ``held_tap``, whitening ``p1``, ``p2``, ``c1``    376  ``block_start``              1/192
-   engine           branch unit's ``survivor_term``                   768  ``terms_load``               1/192
-   survivor writer  ``row`` (one gate an engine)                       40  ``surv_valid`` or reset      1/8
-   survivor writer  ``tb_engine``, ``tb_slot``, ``tb_state``,          17  ``notice``                   1/24
+   ===============  ==============================================  ==========  ===========  ===========================  =========  ==========
+   Unit             Registers                                       Flops at 8  Flops at 12  Enable                       Duty at 8  Duty at 12
+   ===============  ==============================================  ==========  ===========  ===========================  =========  ==========
+   window writer    ``stage`` (6W rows, one gate each)                   1,152          384  ``capture`` of the row       1 or 2/24  1 or 2/8
+   window writer    ``swin0_waddr``, ``swin0_wdata``                        71           71  ``pair_valid``               12/24      6/8
+   window writer    ``swin1_waddr``, ``swin1_wdata``                        71           71  ``pair_valid``               12/24      6/8
+   window reader    ``row`` (one gate an engine)                            40           48  ``active`` of the engine     1/8        1/8
+   window reader    ``payload_valid`` (one gate an engine)                  24           12  last row of a block          1/192      1/96
+   window reader    ``swin0_raddr``, ``swin1_raddr``                        14           14  ``read_enable`` of the port  1/2        3/4
+   window reader    ``tap`` (two sets)                                      94           94  ``word_capture[1]`` by set   1/48       1/16
+   engine           ``row_index``, ``sample_erased``                        48           72  ``row_load``                 1/8        1/8
+   engine           ``held_tap``, whitening ``p1``, ``p2``, ``c1``         376          564  ``block_start``              1/192      1/96
+   engine           branch unit's ``survivor_term``                        768        1,152  ``terms_load``               1/192      1/96
+   survivor writer  ``row`` (one gate an engine)                            40           48  ``surv_valid`` or reset      1/8        1/8
+   survivor writer  ``tb_engine``, ``tb_slot``, ``tb_state``,               17           17  ``notice``                   1/24       1/8
                     ``tb_word_valid``
-   ===============  ==============================================  =====  ===========================  =========
+   ===============  ==============================================  ==========  ===========  ===========================  =========  ==========
 
 .. table:: Gated groups of the top, counts over the eight positions
 
-   ============  ===============================================  =====  ===================================  =====
-   Unit          Registers                                        Flops  Enable                               Duty
-   ============  ===============================================  =====  ===================================  =====
-   traceback     read stage: ``read_first``, ``read_pair``,          96  read start or ``read_run``           12/24
+   ============  ===============================================  ==========  ===========  ===================================  =========  ==========
+   Unit          Registers                                        Flops at 8  Flops at 12  Enable                               Duty at 8  Duty at 12
+   ============  ===============================================  ==========  ===========  ===================================  =========  ==========
+   traceback     read stage: ``read_first``, ``read_pair``,               96           88  read start or ``read_run``           12/24      6/8
                  ``surv_raddr``
-   traceback     ``read_engine``                                     32  read start                           1/24
-   traceback     fetch stage                                         72  ``read_run``                         11/24
-   traceback     row stage, ``even_row``, ``odd_row``             1,096  ``fetch_run``                        11/24
-   traceback     map stage and its four halves                    1,096  ``row_run``                          11/24
-   traceback     pair stage, ``pair_map``, ``pair_select``,       1,160  ``map_run``                          11/24
+   traceback     ``read_engine``                                          32           32  read start                           1/24       1/8
+   traceback     fetch stage                                              72           64  ``read_run``                         11/24      5/8
+   traceback     row stage, ``even_row``, ``odd_row``                  1,096        1,088  ``fetch_run``                        11/24      5/8
+   traceback     map stage and its four halves                         1,096        1,088  ``row_run``                          11/24      5/8
+   traceback     pair stage, ``pair_map``, ``pair_select``,            1,160        1,152  ``map_run``                          11/24      5/8
                  block end and valid
-   traceback     ``held_word`` (a gate for each third of a word)  2,304  ``pair_run`` and the third's select  1/24
-   traceback     ``held_valid``                                      24  payload pair of entry 0              1/24
-   traceback     notice: ``end_state``, ``word_valid``              320  ``tb_valid``                         1/24
-   adaptation    delay line ``held``, ``error45`` to ``error47``    753  ``capture``                          1/8
-   adaptation    taps ``p1``, ``p2``                                 20  tap write or reset                   1/8
-   control core  tap snapshot ``snap_p1``, ``snap_p2``               20  snapshot take                        rare
-   control       ``cfg_alpha``, ``cfg_step`` (``pclk``)              14  register write or reset              rare
-   ============  ===============================================  =====  ===================================  =====
+   traceback     ``held_word`` (a gate for each third of a word)       2,304        2,304  ``pair_run`` and the third's select  1/24       1/24
+   traceback     ``held_valid``                                           24           24  last payload pair of the entry       1/24       1/24
+   traceback     notice: ``end_state``, ``word_valid``                   320          288  ``tb_valid``                         1/24       1/8
+   adaptation    delay line ``held``, ``error45`` to ``error47``         753          465  ``capture``                          1/8        1/8
+   adaptation    taps ``p1``, ``p2``                                      20           20  tap write or reset                   1/8        1/8
+   control core  tap snapshot ``snap_p1``, ``snap_p2``                    20           20  snapshot take                        rare       rare
+   control       ``cfg_alpha``, ``cfg_step`` (``pclk``)                   14           14  register write or reset              rare       rare
+   ============  ===============================================  ==========  ===========  ===================================  =========  ==========
 
 The notice registers keep a select for their engine behind the gate, since
 each engine's entry loads only when its own notice arrives.
+
+At 12 engines a traceback holds the words of three blocks, one entry for
+every third engine, where 8 engines need one entry of three words. Each
+entry of ``held_word`` and ``held_valid`` therefore still loads once in 24
+cycles. The adaptation's delay line spans the latency in steps of eight words,
+so it is 18 entries deep at 12 engines against 30 at 8.
 
 Before each level's clock tree is built, every gate is copied on its own
 enable until no copy drives more than 24 flops, the load of a leaf buffer of
@@ -543,49 +685,62 @@ clock pin. So do the receiving registers of the two qualified crossings, whose
 qualifier selects the held data at the D pin as the crossing scheme states.
 The groups below keep a hold mux or a select on their D input. A group is a
 pattern over the RTL register names, in which ``[*]`` stands for any bit or
-generate index, and the count is that of the level's synthesis. ``make
-checks`` fails on a group on a hold mux that this table does not list, on a
-row that matches no such register and on a count that differs.
+generate index, and the count is that of the level's synthesis at 8 or at 12
+engines a tile. A count of 0 means that the configuration has no register of
+that name, because synthesis drops the index of a vector of one bit
+(``held_run`` at 8 engines, ``word_valid`` of the traceback at 12).
 
-==============================================  =====  =====  ===========================================
-Register group                                  Level  Flops  Reason
-==============================================  =====  =====  ===========================================
-``u_schedule/age[*]``                           tile       3  count that stops 7 cycles after reset, in
-                                                              a unit that has no gate (see below)
-``u_window_reader/g_engine[*].running``         tile       8  one flop an engine
-``u_window_reader/g_engine[*].word_valid[*]``   tile      40  each bit loads on its own word's capture,
-                                                              five one-flop conditions an engine
-``g_position[*].u_traceback.end_state[*][*]``   lane     128  behind the notice gate (``tb_valid``), with
-                                                              the select of its engine kept
-``g_position[*].u_traceback.word_valid[*][*]``  lane     192  behind the notice gate (``tb_valid``), with
-                                                              the select of its engine kept
-``g_position[*].u_traceback.walk_state[*]``     lane      16  two flops a position
-``g_position[*].u_traceback.pending[*]``        lane      64  each bit its own engine's notice or read
-                                                              start, one-flop conditions
-``g_position[*].u_traceback.held_run``          lane       8  one flop a position
-``u_adaptation.update_pending``                 lane       1  one flop
-``u_control_core.alpha[*]``                     lane      10  receiver of the configuration crossing,
-                                                              loaded through its qualifier
-``u_control_core.step[*]``                      lane       4  receiver of the configuration crossing,
-                                                              loaded through its qualifier
-``u_control_core.freeze``                       lane       1  receiver of the configuration crossing,
-                                                              loaded through its qualifier
-``u_control_core.cfg_ack``                      lane       1  one flop
-``u_control_core.cfg_valid``                    lane       1  one flop
-``u_control_core.snap_ack``                     lane       1  one flop
-``u_control.read_low[*]``                       lane      10  receiver of the tap snapshot crossing,
-                                                              loaded through its qualifier
-``u_control.read_high[*]``                      lane      10  receiver of the tap snapshot crossing,
-                                                              loaded through its qualifier
-``u_control.read_error``                        lane       1  one flop
-``u_control.read_id``                           lane       1  one flop
-``u_control.cfg_freeze``                        lane       1  one flop
-``u_control.cfg_req``                           lane       1  one flop
-``u_control.snap_req``                          lane       1  one flop
-``u_control.state[*]``                          lane       3  its load condition is the whole next-state
-                                                              decode of the APB port, not a register or
-                                                              short logic
-==============================================  =====  =====  ===========================================
+The gating check is told the engine count that it judges and reads that
+count's column in this table and in the gated groups tables above, whose
+flops must add up to the flops behind register gates in the level's netlist.
+It fails on a group on a hold mux that this table does not list, on a row that
+matches no such register while its count is not 0, on a count or a total that
+differs, and on any line of these tables that it cannot read. ``make checks``
+runs it on each configuration's netlists against that configuration's column,
+and against the other column, where it must fail.
+
+==============================================  =====  ==========  ===========  ===========================================
+Register group                                  Level  Flops at 8  Flops at 12  Reason
+==============================================  =====  ==========  ===========  ===========================================
+``u_schedule/age[*]``                           tile            3            3  count that stops 7 cycles after reset, in
+                                                                                a unit that has no gate (see below)
+``u_window_reader/g_engine[*].running``         tile            8           12  one flop an engine
+``u_window_reader/g_engine[*].word_valid[*]``   tile           40           36  each bit loads on its own word's capture,
+                                                                                W + 2 one-flop conditions an engine
+``g_position[*].u_traceback.end_state[*][*]``   lane          128          192  behind the notice gate (``tb_valid``), with
+                                                                                the select of its engine kept
+``g_position[*].u_traceback.word_valid[*][*]``  lane          192            0  behind the notice gate (``tb_valid``), with
+                                                                                the select of its engine kept
+``g_position[*].u_traceback.word_valid[*]``     lane            0           96  the same registers at W = 1
+``g_position[*].u_traceback.walk_state[*]``     lane           16           16  two flops a position
+``g_position[*].u_traceback.pending[*]``        lane           64           96  each bit its own engine's notice or read
+                                                                                start, one-flop conditions
+``g_position[*].u_traceback.held_run``          lane            8            0  one flop a position
+``g_position[*].u_traceback.held_run[*]``       lane            0           24  one flop for each of the three held
+                                                                                entries, each its own condition
+``u_adaptation.update_pending``                 lane            1            1  one flop
+``u_control_core.alpha[*]``                     lane           10           10  receiver of the configuration crossing,
+                                                                                loaded through its qualifier
+``u_control_core.step[*]``                      lane            4            4  receiver of the configuration crossing,
+                                                                                loaded through its qualifier
+``u_control_core.freeze``                       lane            1            1  receiver of the configuration crossing,
+                                                                                loaded through its qualifier
+``u_control_core.cfg_ack``                      lane            1            1  one flop
+``u_control_core.cfg_valid``                    lane            1            1  one flop
+``u_control_core.snap_ack``                     lane            1            1  one flop
+``u_control.read_low[*]``                       lane           10           10  receiver of the tap snapshot crossing,
+                                                                                loaded through its qualifier
+``u_control.read_high[*]``                      lane           10           10  receiver of the tap snapshot crossing,
+                                                                                loaded through its qualifier
+``u_control.read_error``                        lane            1            1  one flop
+``u_control.read_id``                           lane            1            1  one flop
+``u_control.cfg_freeze``                        lane            1            1  one flop
+``u_control.cfg_req``                           lane            1            1  one flop
+``u_control.snap_req``                          lane            1            1  one flop
+``u_control.state[*]``                          lane            3            3  its load condition is the whole next-state
+                                                                                decode of the APB port, not a register or
+                                                                                short logic
+==============================================  =====  ==========  ===========  ===========================================
 
 The unit proofs of mutants read one unit at a time and take no clock gate,
 so the schedule, which one of them covers, keeps its saturating count
@@ -642,4 +797,38 @@ about 7.7 mW more, while the D pins now follow the data in every cycle, which
 adds 0.7 to 1.5 mW. The lane is therefore expected near 415 to 416 mW
 against the target of 415 mW. The measured figures, by class, are in the run
 records.
+
+The 12-engine derivative has no power goal, and no workload run of it has been
+measured, so its figures below are expected ones. Every engine is busy in
+every cycle at both sizes, so a tile's power follows its logic. The 12-engine
+tile with its gates synthesizes to 10,243 um2 against 7,340 um2 at 8 engines,
+and was estimated at about 10,400 um2 before that synthesis, so its logic
+grows by 1.40 to 1.42. That puts it at about 1.42 x 37.2 = 53 mW. The top's
+own logic is taken as at 8 engines. It has 312 fewer flops, but its traceback
+stages load in 5 of 8 cycles against 11 of 24, which adds about 0.7 mW in
+their clock pins. With the 32 macros unchanged the lane comes to about 536 mW.
+
+The macros are accessed more often, however. A tile's window macros take 1.5
+row writes and 1.5 row reads a cycle at 12 engines against 1 and 1 at 8, and
+its survivor macros 1.125 writes and 1.25 traceback reads against 0.875 and
+0.917, which is 1.42 times the accesses in all. If the macros' whole power
+followed the accesses, they would add about 37 mW. Each macro port's clock is
+gated by its enable, so most of a macro's power does follow them, and the lane
+is expected closer to 565 mW.
+
+.. table:: Power at the workload, typical corner
+
+   ===============  ========================  ============================
+   Item             8 engines, measured (mW)  12 engines, expected (mW)
+   ===============  ========================  ============================
+   tile             37.18                     53
+   eight tiles      297.44                    422
+   top's own logic  24.81                     25
+   32 macros        89.14                     89 to 127
+   lane             411.39                    536 to 574, near 565
+   ===============  ========================  ============================
+
+The measured figures at 8 engines are those of the release run of 1.1
+(signoff-5). The macros' figure is the lane less the eight tiles and the top's
+own logic.
 

@@ -1,16 +1,18 @@
 #!/usr/bin/env tclsh
-# tclsh scripts/gating_check.tcl tile|lane NETLIST RECORD SPECIFICATION
+# tclsh scripts/gating_check.tcl ENGINES tile|lane NETLIST RECORD SPECIFICATION
 
-if {[llength $argv] != 4} {
-  puts stderr "usage: gating_check.tcl tile|lane NETLIST RECORD SPECIFICATION"
+set usage "usage: gating_check.tcl ENGINES tile|lane NETLIST RECORD SPECIFICATION"
+if {[llength $argv] != 5} {
+  puts stderr $usage
   exit 2
 }
-lassign $argv level netlist record specification
-if {$level ni {tile lane}} {
-  puts stderr "usage: gating_check.tcl tile|lane NETLIST RECORD SPECIFICATION"
+lassign $argv engines level netlist record specification
+if {![string is digit -strict $engines] || $level ni {tile lane}} {
+  puts stderr $usage
   exit 2
 }
 set module npml_$level
+set judged "$level at $engines engines"
 set input_errors 0
 
 proc input_error {path number message} {
@@ -73,7 +75,17 @@ proc cell_role {cell} {
 
 set text [read_input $netlist]
 regsub -all {//[^\n]*} $text "" text
+
+# block comments are blanked, not removed, so that line numbers hold
+foreach span [lreverse [regexp -all -inline -indices {/\*.*?\*/} $text]] {
+  lassign $span first last
+  regsub -all {[^\n]} [string range $text $first $last] " " blank
+  set text [string replace $text $first $last $blank]
+}
+
+# statements by module
 set modules {}
+set current ""
 set offset 0
 foreach statement [split $text ";"] {
   set start $offset
@@ -81,20 +93,46 @@ foreach statement [split $text ";"] {
   set statement [string trim $statement]
   while {[string match endmodule* $statement]} {
     set statement [string trim [string range $statement 9 end]]
+    set current ""
   }
   if {$statement eq ""} continue
   set word [string range $statement 0 [string wordend $statement 0]-1]
 
   if {$word eq "module"} {
-    regexp {^module\s+([^\s(]+)} $statement -> name
-    lappend modules $name
+    if {![regexp {^module\s+([^\s(]+)} $statement -> current]} {
+      input_error $netlist [line_of $text $start] "cannot read module header"
+      set current ""
+      continue
+    }
+    if {$current in $modules} {
+      input_error $netlist [line_of $text $start] "module $current defined twice"
+    }
+    lappend modules $current
+    set items($current) {}
+    set scalar_ports($current) {}
     continue
   }
-  if {$word in {input output inout wire supply0 supply1 tri}} continue
+  if {$current eq ""} {
+    input_error $netlist [line_of $text $start] "statement outside a module: [string range $statement 0 60]"
+    continue
+  }
+  if {$word in {input output inout}} {
+    if {![regexp {^\w+\s*(\[[^]]*\])?\s*(.*)$} $statement -> range names]} {
+      input_error $netlist [line_of $text $start] "cannot read port declaration"
+      continue
+    }
+    if {$range eq ""} {
+      foreach name [split $names ,] {
+        lappend scalar_ports($current) [string map {\\ ""} [string trim $name]]
+      }
+    }
+    continue
+  }
+  if {$word in {wire supply0 supply1 tri}} continue
   if {$word eq "assign" && [regexp {^assign\s+([^=]+?)\s*=\s*(.+)$} $statement -> target source]} {
-    regsub -all {\s} $target "" target
-    regsub -all {\s} $source "" source
-    lappend loads($source) [list buffer $target]
+    set target [string map {\\ ""} [regsub -all {\s} $target ""]]
+    set source [string map {\\ ""} [regsub -all {\s} $source ""]]
+    lappend items($current) [list assign $target {} [dict create A $source Y $target]]
     continue
   }
 
@@ -118,51 +156,110 @@ foreach statement [split $text ";"] {
       set readable 0
       break
     }
-    set net [string map {" " "" "\n" "" "\t" ""} $net]
+    set net [string map {" " "" "\n" "" "\t" "" \\ ""} $net]
     dict set pins [string range $pin 1 end] $net
   }
   if {!$readable} {
     input_error $netlist [line_of $text $start] "cannot read the connections of $name"
     continue
   }
+  lappend items($current) [list cell $name $cell $pins $start]
+}
 
-  if {![info exists role($cell)]} {
-    set role($cell) [cell_role $cell]
+# the top is the one module that no other instantiates
+set instantiated {}
+foreach parent $modules {
+  foreach item $items($parent) {
+    if {[lindex $item 0] eq "cell" && [lindex $item 2] in $modules} {
+      lappend instantiated [lindex $item 2]
+    }
   }
-  switch $role($cell) {
-    flop {
-      if {![dict exists $pins CLK]} {
-        input_error $netlist [line_of $text $start] "flop $name has no clock pin"
-        continue
+}
+set tops {}
+foreach candidate $modules {
+  if {$candidate ni $instantiated} {
+    lappend tops $candidate
+  }
+}
+if {$text ne "" && $tops ne $module} {
+  input_error $netlist 0 "has top modules [join $tops {, }], expected $module alone"
+}
+
+# A synthesized netlist keeps its modules, so it is flattened from the top with
+# instance names joined by / as in the record. Only scalar ports are bound. A gated
+# clock on a bus port would leave its flops behind no gate, and the gated total fails.
+proc expand {name prefix binding depth} {
+  global items modules scalar_ports role flops gates loads netlist netlist_text
+  if {$depth > 16} {
+    input_error $netlist 0 "module $name nested too deep"
+    return
+  }
+  foreach item $items($name) {
+    lassign $item kind instance cell pins start
+    set nets [dict create]
+    dict for {pin net} $pins {
+      if {[dict exists $binding $net]} {
+        dict set nets $pin [dict get $binding $net]
+      } elseif {[regexp {^[0-9]+'} $net]} {
+        dict set nets $pin $net
+      } else {
+        dict set nets $pin $prefix$net
       }
-      set flops($name) $cell
-      lappend loads([dict get $pins CLK]) [list flop $name]
     }
-    gate {
-      if {![dict exists $pins CLK] || ![dict exists $pins GCLK]} {
-        input_error $netlist [line_of $text $start] "clock gate $name lacks CLK or GCLK"
-        continue
+    if {$kind eq "assign"} {
+      lappend loads([dict get $nets A]) [list buffer [dict get $nets Y]]
+      continue
+    }
+    set instance $prefix$instance
+    if {$cell in $modules} {
+      set inner [dict create]
+      dict for {pin net} $nets {
+        if {$pin in $scalar_ports($cell)} {
+          dict set inner $pin $net
+        }
       }
-      set gates($name) [dict get $pins GCLK]
-      lappend loads([dict get $pins CLK]) [list gate $name]
+      expand $cell $instance/ $inner [expr {$depth + 1}]
+      continue
     }
-    buffer {
-      if {![dict exists $pins A] || ![dict exists $pins Y]} {
-        input_error $netlist [line_of $text $start] "buffer $name lacks A or Y"
-        continue
+    if {![info exists role($cell)]} {
+      set role($cell) [cell_role $cell]
+    }
+    switch $role($cell) {
+      flop {
+        if {![dict exists $nets CLK]} {
+          input_error $netlist [line_of $netlist_text $start] "flop $instance has no clock pin"
+          continue
+        }
+        set flops($instance) $cell
+        lappend loads([dict get $nets CLK]) [list flop $instance]
       }
-      lappend loads([dict get $pins A]) [list buffer [dict get $pins Y]]
-    }
-    block -
-    macro {
-      dict for {pin net} $pins {
-        lappend loads($net) [list $role($cell) $name]
+      gate {
+        if {![dict exists $nets CLK] || ![dict exists $nets GCLK]} {
+          input_error $netlist [line_of $netlist_text $start] "clock gate $instance lacks CLK or GCLK"
+          continue
+        }
+        set gates($instance) [dict get $nets GCLK]
+        lappend loads([dict get $nets CLK]) [list gate $instance]
+      }
+      buffer {
+        if {![dict exists $nets A] || ![dict exists $nets Y]} {
+          input_error $netlist [line_of $netlist_text $start] "buffer $instance lacks A or Y"
+          continue
+        }
+        lappend loads([dict get $nets A]) [list buffer [dict get $nets Y]]
+      }
+      block -
+      macro {
+        dict for {pin net} $nets {
+          lappend loads($net) [list $role($cell) $instance]
+        }
       }
     }
   }
 }
-if {$text ne "" && $modules ne $module} {
-  input_error $netlist 0 "holds module [join $modules {, }], expected $module alone"
+set netlist_text $text
+if {$module in $tops} {
+  expand $module "" [dict create] 0
 }
 if {$text ne "" && [array size flops] == 0} {
   input_error $netlist 0 "no flops"
@@ -229,130 +326,221 @@ if {$text ne ""} {
   }
 }
 
-# specification table
+# specification tables
 
 set text [read_input $specification]
 set lines [split $text \n]
-set title "Ungated load-enable registers"
-set section -1
-for {set index 0} {$index < [llength $lines] - 1} {incr index} {
-  if {[string trim [lindex $lines $index]] eq $title && [regexp {^([-=~^"'`#*+:.])\1*$} [lindex $lines $index+1]]} {
-    set section [expr {$index + 2}]
-    break
-  }
-}
-set rows {}
-if {$text ne "" && $section < 0} {
-  input_error $specification 0 "no section '$title'"
-}
-if {$section >= 0} {
 
-  # the section ends at the next title
-  set end [llength $lines]
-  for {set index $section} {$index < [llength $lines] - 1} {incr index} {
-    set line [lindex $lines $index]
-    set next [lindex $lines $index+1]
-    if {[regexp {^\S} $line] && [regexp {^([-=~^"'`#*+:.])\1*$} $next] && [string length $next] >= [string length [string trimright $line]]} {
-      set end $index
-      break
+proc title_at {index} {
+  global lines
+  set line [lindex $lines $index]
+  set next [lindex $lines $index+1]
+  return [expr {[regexp {^\S} $line] && [regexp {^([-=~^"'`#*+:.])\1*$} $next]
+    && [string length $next] >= [string length [string trimright $line]]}]
+}
+
+# body of a section
+proc section {title} {
+  global lines text specification
+  for {set index 0} {$index < [llength $lines] - 1} {incr index} {
+    if {[string trim [lindex $lines $index]] eq $title && [title_at $index]} {
+      set end [llength $lines]
+      for {set next [expr {$index + 2}]} {$next < [llength $lines] - 1} {incr next} {
+        if {[title_at $next]} {
+          set end $next
+          break
+        }
+      }
+      return [list [expr {$index + 2}] $end]
     }
   }
+  if {$text ne ""} {
+    input_error $specification 0 "no section '$title'"
+  }
+  return {}
+}
+
+# simple table, continuation lines joined to their row
+proc read_table {first end} {
+  global lines specification
   set borders {}
-  for {set index $section} {$index < $end} {incr index} {
-    if {[regexp {^=+( +=+)+\s*$} [lindex $lines $index]]} {
+  for {set index $first} {$index < $end} {incr index} {
+    if {[regexp {^\s*=+( +=+)+\s*$} [lindex $lines $index]]} {
       lappend borders $index
       if {[llength $borders] == 3} break
     }
   }
   if {[llength $borders] < 3} {
-    input_error $specification [expr {$section - 1}] "no complete table in section '$title'"
-  } else {
-    lassign $borders top middle bottom
-    set spans {}
-    foreach span [regexp -all -inline -indices {=+} [lindex $lines $top]] {
-      lappend spans [lindex $span 0]
-    }
-    set header {}
-    if {[llength $spans] == 4} {
-      lassign $spans first second third fourth
-      set line [string tolower [lindex $lines $top+1]]
-      set header [list \
-        [string trim [string range $line 0 $second-1]] \
-        [string trim [string range $line $second $third-1]] \
-        [string trim [string range $line $third $fourth-1]] \
-        [string trim [string range $line $fourth end]]]
-    }
-    if {$header ne {{register group} level flops reason}} {
-      input_error $specification [expr {$top + 2}] "table columns are not Register group, Level, Flops, Reason"
+    input_error $specification [expr {$first + 1}] "no complete table"
+    return {}
+  }
+  lassign $borders top middle bottom
+  set spans {}
+  foreach span [regexp -all -inline -indices {=+} [lindex $lines $top]] {
+    lappend spans [lindex $span 0]
+  }
+  set starts [lrange $spans 1 end]
+  set cut {}
+  foreach from $spans to $starts {
+    if {$to eq ""} {
+      lappend cut [list $from end]
     } else {
-      for {set index [expr {$middle + 1}]} {$index < $bottom} {incr index} {
-        set line [lindex $lines $index]
-        if {[string trim $line] eq ""} continue
-        set cells [list \
-          [string trim [string range $line 0 $second-1]] \
-          [string trim [string range $line $second $third-1]] \
-          [string trim [string range $line $third $fourth-1]] \
-          [string trim [string range $line $fourth end]]]
-        if {[lindex $cells 0] ne ""} {
-          lappend rows [list [expr {$index + 1}] {*}$cells]
-        } elseif {[llength $rows] == 0} {
-          input_error $specification [expr {$index + 1}] "continuation line without a row"
-        } else {
-          set row [lindex $rows end]
-          for {set column 1} {$column < 4} {incr column} {
-            set cell [lindex $cells $column]
-            if {$cell ne ""} {
-              lset row [expr {$column + 1}] [string trim "[lindex $row [expr {$column + 1}]] $cell"]
-            }
+      lappend cut [list $from [expr {$to - 1}]]
+    }
+  }
+  set header {}
+  foreach range $cut {
+    lappend header [string tolower [string trim [string range [lindex $lines $top+1] {*}$range]]]
+  }
+  if {$middle != $top + 2} {
+    input_error $specification [expr {$top + 2}] "table header is not one line"
+  }
+  set rows {}
+  for {set index [expr {$middle + 1}]} {$index < $bottom} {incr index} {
+    set line [lindex $lines $index]
+    if {[string trim $line] eq ""} continue
+    if {[string trim [string range $line 0 [lindex $spans 0]-1]] ne ""} {
+      input_error $specification [expr {$index + 1}] "text left of the table"
+    }
+    set cells {}
+    foreach range $cut {
+      lappend cells [string trim [string range $line {*}$range]]
+    }
+    if {[lindex $cells 0] ne ""} {
+      lappend rows [list [expr {$index + 1}] {*}$cells]
+    } elseif {[llength $rows] == 0} {
+      input_error $specification [expr {$index + 1}] "continuation line without a row"
+    } else {
+      set row [lindex $rows end]
+      for {set column 1} {$column < [llength $cells]} {incr column} {
+        set cell [lindex $cells $column]
+        if {$cell ne ""} {
+          lset row [expr {$column + 1}] [string trim "[lindex $row [expr {$column + 1}]] $cell"]
+        }
+      }
+      lset rows end $row
+    }
+  }
+  return [list $header $rows]
+}
+
+# column of each name
+proc columns {header names table line} {
+  global specification
+  set found {}
+  foreach name $names {
+    set column [lsearch -exact $header $name]
+    if {$column < 0} {
+      input_error $specification $line "table '$table' has no column '$name'"
+      return {}
+    }
+    lappend found $column
+  }
+  return $found
+}
+
+proc count_of {cell} {
+  set count [string map {, ""} $cell]
+  if {![string is digit -strict $count]} {
+    return ""
+  }
+  return [scan $count %d]
+}
+
+# gated groups, summed over the level's table
+set gated_title [dict get {tile "Gated groups of the tile" lane "Gated groups of the top"} $level]
+set table_flops ""
+set bounds [section "Register clock gating"]
+if {$bounds ne ""} {
+  lassign $bounds first end
+  set directive -1
+  for {set index $first} {$index < $end} {incr index} {
+    if {[regexp {^\.\. table:: (.*)$} [lindex $lines $index] -> caption] && [string match "$gated_title*" $caption]} {
+      set directive $index
+      break
+    }
+  }
+  if {$directive < 0} {
+    input_error $specification [expr {$first - 1}] "no table '$gated_title'"
+  } else {
+    set table [read_table $directive $end]
+    if {$table ne ""} {
+      lassign $table header rows
+      set found [columns $header [list unit "flops at $engines"] $gated_title [expr {$directive + 1}]]
+      if {$found ne ""} {
+        set table_flops 0
+        foreach row $rows {
+          set count [count_of [lindex $row [lindex $found 1]+1]]
+          if {$count eq ""} {
+            input_error $specification [lindex $row 0] "cannot read the flops of [lindex $row 1]"
+            continue
           }
-          lset rows end $row
+          incr table_flops $count
         }
       }
     }
   }
 }
 
+# ungated groups, the rows of the level
 set listed {}
-foreach row $rows {
-  lassign $row number pattern row_level count reason
-  regexp {^``(.*)``$} $pattern -> pattern
-  set count [string map {, ""} $count]
-  if {[regexp {\s} $pattern] || $row_level ni {tile lane} || ![string is digit -strict $count] || $count == 0 || $reason eq ""} {
-    input_error $specification $number "cannot read row $pattern"
-    continue
-  }
-  if {$row_level ne $level} continue
-  if {[info exists row_flops($pattern)]} {
-    input_error $specification $number "group $pattern listed twice"
-    continue
-  }
+set bounds [section "Ungated load-enable registers"]
+if {$bounds ne ""} {
+  set table [read_table {*}$bounds]
+  if {$table ne ""} {
+    lassign $table header rows
+    set title "Ungated load-enable registers"
+    set found [columns $header [list "register group" level "flops at $engines" reason] $title [expr {[lindex $bounds 0] + 1}]]
+    if {$found ne ""} {
+      lassign $found pattern_column level_column count_column reason_column
+      foreach row $rows {
+        set number [lindex $row 0]
+        set pattern [lindex $row $pattern_column+1]
+        set row_level [lindex $row $level_column+1]
+        set count [count_of [lindex $row $count_column+1]]
+        set reason [lindex $row $reason_column+1]
+        regexp {^``(.*)``$} $pattern -> pattern
+        if {[regexp {\s} $pattern] || $row_level ni {tile lane} || $count eq "" || $reason eq ""} {
+          input_error $specification $number "cannot read row $pattern"
+          continue
+        }
+        if {$row_level ne $level} continue
+        if {[info exists row_flops($pattern)]} {
+          input_error $specification $number "group $pattern listed twice"
+          continue
+        }
 
-  # a row with a fixed index needs a match of its own, the others compare folded names
-  if {[fold $pattern] eq $pattern} {
-    lappend folded_rows($pattern) $pattern
-  } else {
-    set quoted [regsub -all {[][\\.*+?(){}|^$]} $pattern {\\&}]
-    set indexed_rows($pattern) "^[string map {{\[\*\]} {\[[0-9]+\]}} $quoted]\$"
+        # a row with a fixed index needs a match of its own, the others compare folded names
+        if {[fold $pattern] eq $pattern} {
+          lappend folded_rows($pattern) $pattern
+        } else {
+          set quoted [regsub -all {[][\\.*+?(){}|^$]} $pattern {\\&}]
+          set indexed_rows($pattern) "^[string map {{\[\*\]} {\[[0-9]+\]}} $quoted]\$"
+        }
+        set row_flops($pattern) $count
+        set row_number($pattern) $number
+        lappend listed $pattern
+      }
+    }
   }
-  set row_flops($pattern) $count
-  set row_number($pattern) $number
-  lappend listed $pattern
 }
 
 if {$input_errors > 0} {
   if {$input_errors > 20} {
     puts "[expr {$input_errors - 20}] more input errors"
   }
-  puts "gating check failed: $level, $input_errors input errors"
+  puts "gating check failed: $judged, $input_errors input errors"
   exit 1
 }
 
 # clock fanout of every gate, through buffers and inverters only
 array set gate_kinds {flop 0 macro 0 block 0 none 0}
+set gate_groups [dict create]
 foreach gate [lsort [array names gates]] {
   set queue [list $gates($gate)]
   set seen [dict create]
   set reached [dict create]
+  set behind_gate 0
   while {[llength $queue] > 0} {
     set queue [lassign $queue net]
     if {[dict exists $seen $net] || ![info exists loads($net)]} continue
@@ -363,8 +551,9 @@ foreach gate [lsort [array names gates]] {
         lappend queue $target
       } elseif {$kind ne "gate"} {
         dict set reached $kind 1
-        if {$kind eq "flop"} {
+        if {$kind eq "flop" && ![info exists behind($target)]} {
           set behind($target) $gate
+          incr behind_gate
         }
       }
     }
@@ -377,6 +566,16 @@ foreach gate [lsort [array names gates]] {
     }
   }
   incr gate_kinds($kind)
+
+  # the layout's copies (NAME_N beside NAME) count with their gate
+  if {$kind eq "flop"} {
+    set group [fold $gate]
+    if {[regexp {^(.*)_[0-9]+$} $gate -> original] && [info exists gates($original)]} {
+      set group [fold $original]
+    }
+    regsub {\.u_icg$} $group "" group
+    dict incr gate_groups $group $behind_gate
+  }
 }
 set register_gates $gate_kinds(flop)
 set gated [array size behind]
@@ -427,6 +626,10 @@ foreach instance [array names flops] {
 }
 
 puts "$level: [array size flops] flops, $gated behind $register_gates register gates, $free on the free clock"
+puts "$level: gated flops by gate"
+foreach group [lsort -dictionary [dict keys $gate_groups]] {
+  puts [format "  %6d  %s" [dict get $gate_groups $group] $group]
+}
 if {$gate_kinds(macro) > 0} {
   puts "$level: $gate_kinds(macro) macro gates, which reach no flop"
 }
@@ -448,16 +651,22 @@ foreach group [lsort -dictionary [dict keys $groups]] {
   puts [format "  %6d  %-10s %s" [dict get $groups $group] $state $group]
 }
 
+if {$table_flops != $gated} {
+  puts "FAIL: table '$gated_title' gives $table_flops flops at $engines engines, the netlist has $gated behind register gates"
+  incr offences
+}
 foreach group [lsort -dictionary [dict keys $unlisted]] {
   puts "FAIL: group $group is on a hold mux ([dict get $unlisted $group] flops) and not listed in $specification"
   incr offences
 }
 foreach pattern $listed {
   if {![dict exists $matched $pattern]} {
-    puts "FAIL: row $pattern at $specification:$row_number($pattern) matches no register on a hold mux"
-    incr offences
+    if {$row_flops($pattern) > 0} {
+      puts "FAIL: row $pattern at $specification:$row_number($pattern) matches no register on a hold mux"
+      incr offences
+    }
   } elseif {[dict get $matched $pattern] != $row_flops($pattern)} {
-    puts "FAIL: row $pattern at $specification:$row_number($pattern) gives $row_flops($pattern) flops, the record has [dict get $matched $pattern]"
+    puts "FAIL: row $pattern at $specification:$row_number($pattern) gives $row_flops($pattern) flops at $engines engines, the record has [dict get $matched $pattern]"
     incr offences
   }
 }
@@ -476,7 +685,7 @@ foreach group [lsort -dictionary [array names inconsistent]] {
 
 set counts "$gated flops behind $register_gates register gates, $free on the free clock, $hold_flops on a hold mux in [dict size $groups] groups"
 if {$offences > 0} {
-  puts "gating check failed: $level, $offences offences, $counts"
+  puts "gating check failed: $judged, $offences offences, $counts"
   exit 1
 }
-puts "gating check passed: $level, $counts"
+puts "gating check passed: $judged, $counts"
