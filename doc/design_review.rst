@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second reading of the plan added the
 cases S1 to S4, the change of the clock spine's layer when the top was
 first routed was reviewed as case S5, and the register clock gating of
-release 1.1 as cases G1 to G5. Each row gives the failing case, its severity, the fix now in
-the specification and the test or run that covers it. Bench runs are named by
+release 1.1 as cases G1 to G5. The 12-engine derivative of release 1.2 was
+reviewed as cases H1 to H5, which have a section of their own. Each row gives
+the failing case, its severity, the fix now in the specification and the test
+or run that covers it. Bench runs are named by
 their plusargs in the testbench ``tb/npml_lane_tb.sv``.
 
 Findings
@@ -243,3 +245,93 @@ Findings
      - Gated flops arrive with the free ones (G3).
      - Sign-off setup at SS for the tile, and the worst paths launched from
        gated flops beside the free ones in ``runs/route-tile-3.rst``.
+
+12-engine derivative
+--------------------
+
+The derivative builds the same RTL at 12 engines, signed off as
+``npml12_tile`` and ``npml12_lane``. Its section of the plan was reviewed
+against the requirements, the rest of the plan and the run records of
+releases 1.0 and 1.1. The tests and runs named in the last column are still
+to be run on the derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The plan let a register stage into the window reader, survivor writer
+       or traceback, since the budget of 196 cycles leaves 44 to spare. The
+       specification, the model and the testbench fix the latency at exactly
+       152 cycles at 12 engines (the tap loop at latency + 20, decisions
+       checked at slot + latency), so a stage that moves it fails every bench
+       run on the RTL, the netlists and the mutants.
+     - high
+     - The latency stays 152 cycles. A stage goes only where the block
+       schedule has margin, and the specification derives every margin at 8
+       and 12 engines with the stages that each path can still take. At 12
+       engines the last survivor row of a block is written in N + 107 and read
+       in N + 116.
+     - The testbench, unchanged, at 12 engines on the RTL and both netlists
+       in the ``npml12_lane`` sign-off, with its figure ``latency_cycles``
+       held to the goal of at most 196, and the specification's schedule
+       margins.
+   * - H2
+     - With ``make signoff`` building only the 8-engine lane and the
+       derivative on targets of its own, no one ``make signoff`` run rebuilt
+       every level, and CI ran the flow of two of the four levels, so the
+       derivative could never count as signed off.
+     - high
+     - ``make signoff`` rebuilds and signs off all four levels from a clean
+       checkout, the two tiles first and each top alone, and CI runs the flow
+       of all four levels through detailed routing.
+     - A clean ``make signoff`` that rebuilds all four levels and gives
+       SIGNOFF PASS at ``npml_tile``, ``npml_lane``, ``npml12_tile`` and
+       ``npml12_lane``, and CI running all four flows through detailed
+       routing.
+   * - H3
+     - The own checks and documents held 8-engine counts. At 12 engines the
+       hold-mux groups of the gating table change (window reader ``running``
+       8 to 12 flops and ``word_valid`` 40 to 36, traceback ``end_state`` 128
+       to 192, ``word_valid`` 192 to 96 and ``pending`` 64 to 96), and the
+       identification value makes ``prdata[10]`` toggle, against the lane's
+       allow list and the integration notes.
+     - medium
+     - Every figure that depends on the engine count is given for each
+       configuration or as a formula of ``ENGINES`` and W, and each check is
+       told which configuration it judges.
+     - ``make checks`` and the other configuration-dependent checks on both
+       configurations, each seen to fail on the other configuration's table,
+       and the derivative's own allow list of constant read bits, taken from
+       the interface's register map.
+   * - H4
+     - The insertion estimate of 600.9 ps and 40 ps for the longer spine left
+       out the wider tile's longer tap wire and tree reach (about 7 ps) and a
+       possible extra tree level for 39% more sinks. It lay within 5 ps of the
+       650 ps limit, while two routes of one strip in release 1.0 differed by
+       43 ps.
+     - medium
+     - A trial spine in the derivative's strip and a trial tree of the
+       12-engine tile are measured before the outline is frozen, against a
+       target of 620 ps at SS. The means are, in order, wider spine wires and
+       repeater size and pitch, the tile's clock pin and tree depth, and an
+       aspect nearer 4.5:1 within the locked area.
+     - The split of release 1.1's insertion into feed, branches, tap and tile
+       tree from its flat timing, the trial spine and tile tree figures, and
+       flat timing of the derivative at SS and FF.
+   * - H5
+     - Hold buffers take 6.08% of the top's cell area at 8 engines, against
+       the limit of 7%. At 12 engines the top has about 1,800 fewer flops
+       while its hold padding at the tile ports stays, so the share rises and
+       can pass 7%.
+     - medium
+     - The share is estimated again before the first tree, and the top's
+       trees are evened out without growing hold repair, which grew from
+       3.07% to 6.08% in release 1.1.
+     - The hold-buffer area check at the derivative's top, with the hold
+       buffers counted by path class in the run record.

@@ -78,6 +78,25 @@ Offset   Name      Access        Fields
 
 Reset values are zero for CTRL, ALPHA and STEP.
 
+The ID value is ``{16'h4E50, 8'(ENGINES), 8'h01}``, so it depends on the
+configuration. Read data is driven from the two 10-bit fields [9:0] and
+[25:16] and, in a read of ID, from the ID bits outside them. A bit outside
+both fields that is zero in the ID value therefore reads as zero in every
+access. Bits [15:10] of ID are ``ENGINES`` bits [7:2], so bit 10 is one only
+at 12 engines.
+
+=============  ============  =================================================
+Engines        ID value      ``prdata`` bits that never change (always zero)
+=============  ============  =================================================
+8              0x4E50_0801   10, 12 to 15, 28, 29, 31
+9              0x4E50_0901   10, 12 to 15, 28, 29, 31
+12             0x4E50_0C01   12 to 15, 28, 29, 31
+=============  ============  =================================================
+
+Every other ``prdata`` bit changes: the field bits with the contents of
+ALPHA and TAPS, and bits 11, 26, 27 and 30 (and 10 at 12 engines) between a
+read of ID and any other read.
+
 Access rules
 ~~~~~~~~~~~~
 
@@ -148,7 +167,7 @@ Port                        Dir    Width  Edge    Function
 ``tile_id``                 in     3      north   position, tied at the top
 ``sin_sample``              in     384    west    stream samples
 ``sin_valid``               in     1      west    stream word valid
-``sin_slot``                in     8      west    slot number modulo P
+``sin_slot``                in     8      west    slot number modulo P, 0 to P - 1
 ``sin_tap``                 in     47     west    tap set {c3, c2, c1, p2, p1}
 ``sin_rst_n``               in     1      west    core reset on the stream, active low
 ``scan_in``                 in     8      west    core chains 0 to 7
@@ -168,7 +187,8 @@ other ``sout_`` fields                            later, each pin in line with i
 ``surv0_wdata``
 ``surv1_*``                               north   the same for survivor macro 1
 ``tb_valid``                out    1      north   block-done notice
-``tb_engine``               out    4      north   engine of the block
+``tb_engine``               out    4      north   engine of the block, 0 to
+                                                  ``ENGINES`` - 1
 ``tb_state``                out    2      north   end state of the block
 ``tb_slot``                 out    8      north   slot of the block's first payload word
 ``tb_word_valid``           out    3      north   valid bits of the payload words,
@@ -178,3 +198,15 @@ other ``sout_`` fields                            later, each pin in line with i
 
 The tile's survivor macros are read by the top's traceback for that position,
 so the tile has no survivor read port.
+
+Port widths are the same in every configuration. The range of the slot and
+engine fields and the number of payload words depend on ``ENGINES``, so some
+output bits of the tile never leave zero.
+
+=========  ====  ===  ==========================================================
+Engines    P     W    Tile outputs that stay zero
+=========  ====  ===  ==========================================================
+8          192   3    ``tb_engine[3]``
+9          144   2    ``tb_word_valid[2]``
+12         96    1    ``sout_slot[7]``, ``tb_slot[7]``, ``tb_word_valid[2:1]``
+=========  ====  ===  ==========================================================
