@@ -46,10 +46,11 @@ set scan_excluded {*sync_stage* *reset_stage* *reset_hold*}
 set window_alley_at 0.20
 set survivor_alley_at 0.55
 set traceback_pins_at 0.80
-# The 12-engine tile takes its clock in the gap between the window and survivor pins, under
-# the spine's tap over its middle, which shortens the tap's wire and the tile's own tree.
+# The 12-engine tile takes its clock in the gap between the survivor and traceback pins, nearer
+# the spine's tap over its middle, which shortens the tap's wire and the tile's own tree. In the
+# gap west of the survivor pins its trunk overflowed the window pins' M5 escapes.
 if {$engines == 12} {
-  set clock_pins_at 0.435
+  set clock_pins_at 0.70
 } else {
   set clock_pins_at 0.92
 }
