@@ -26,5 +26,6 @@ if {$level eq "lane"} {
   lappend options -display_option [list "Misc/Instances/Pins" false]
   lappend options -display_option [list "Misc/Instances/Blockages" false]
 }
-set width [expr {$level eq "tile" ? 400 : 900}]
+# The viewer leaves out cells below a few pixels, so the tile's picture scales with its outline.
+set width [expr {$level eq "tile" ? round(4.5 * $tile_width) : 900}]
 save_image {*}$options -width $width runs/${config}_${level}_${stage}.png
