@@ -410,3 +410,122 @@ drop maps ``runs/npml_lane_drop_VDD.png`` and ``runs/npml_lane_drop_VSS.png``
 (``make drop-maps``) are those of ``signoff-4``, on the layouts that
 ``signoff-5`` rebuilt with equal figures. No map of ``signoff-1`` exists,
 since its voltage files were not kept.
+
+12-engine derivative
+--------------------
+
+The derivative builds the same RTL at 12 engines a tile (``npml12_tile`` and
+``npml12_lane``). Its strip keeps the band, the ends, the channels, the pin
+scheme and the macro positions of release 1.1, in shares of the tile width,
+and only the outline and the clock below differ. Figures are those of run
+``route-12e``, the flow's own routed layouts, unless a sign-off run is named.
+
+Sizes
+~~~~~
+
+=========================  =====  ==========  ===============
+Unit                       Count  Cells each  Area each (um2)
+=========================  =====  ==========  ===============
+``npml_engine``            12     5,781       776.5
+``npml_window_reader``     1      2,447       286.7
+``npml_window_writer``     1      1,651       256.0
+``npml_survivor_writer``   1      1,342       197.0
+``npml_stream_reg``        1      882         147.9
+``npml_tile_schedule``     1      238         33.4
+``npml_tile`` (glue)       1      35          5.0
+=========================  =====  ==========  ===============
+
+A tile synthesizes to 75,967 cells and 10,243.4 um2, 12,216 of them
+registers. The engine is the same as at 8 engines. The window writer
+stages one word a block instead of three and shrinks, while the window
+reader and survivor writer grow with their per-engine ports. The top
+synthesizes to 26,235 cells and 4,519.3 um2 of its own.
+
+Tile outline
+~~~~~~~~~~~~
+
+The outline is scaled from the 8-engine tile's ratio of outline to
+synthesized area, 12,345 against 7,339.7 um2 (1.682), which puts the 8-engine
+tile at 67.7% when placed. At 12 engines that gives 17,228 um2. The height is
+then chosen so that the strip stays near 5:1 with the same band (42.48 um and
+its gap), ends (25.92 and 54.0 um) and channels (9.504 um). A strip width of
+146.448 + 8w um over a height of h + 42.576 um at 5:1, with w h = 17,228 um2,
+gives h = 159.5 um and w = 108.0 um. Both are rounded to the 2.16 um grid step
+of the rows and straps.
+
+=========================  ======================  ======================
+Item                       8 engines               12 engines
+=========================  ======================  ======================
+Tile                       90.72 x 136.08 um       108.0 x 159.84 um
+Tile area                  12,345 um2              17,263 um2 (goal 18,100)
+Placed utilization         67.7%                   67%
+Routed utilization         71%                     69%
+Strip                      872.2 x 179.3 um        1,010.4 x 203.0 um
+Strip area                 156,369 um2             205,111 um2 (goal 214,000)
+Aspect                     4.87:1                  4.98:1
+=========================  ======================  ======================
+
+The west and east edges carry the 449 feedthrough pins at a pitch of 7
+tracks instead of 6, each on its partner's track. The north edge keeps the
+shares of release 1.1 for the window, survivor and traceback pins. The top
+M6 strap pair of the tile's grid moves to 159.072 um.
+
+Engines
+~~~~~~~
+
+The twelve engines are placed by the timing-driven global placement, not in
+fences. Each engine talks to the window reader and the survivor writer only
+through registers at both ends, one row of 64 bits every 8 cycles each way,
+and its one-cycle paths (the recursion and the candidate select) lie inside
+it. The window reader and survivor writer sit under their macros along the
+north edge, at about (51, 119) and (64, 144) um, and the placer arranges the
+engines in three columns below and beside them (centres near x = 18, 50 and
+87 um), the farthest about 120 um from the reader. Eight in ten of an
+engine's cells lie within 30 to 35 um in x. The rows to and from the far
+engines have a whole cycle from register to register, so fences would buy no
+slack there and would take area from the repair and the clock tree. The
+placed tile meets the clock with 15.1 ps to spare under ideal clocks, and its
+worst paths lie inside engines (branch metrics into the recursion of
+``g_engine[11]``).
+
+Clock
+~~~~~
+
+The strip is 138 um longer than at 8 engines, so the feed and the branches
+of the spine grow, and the tile's tree reaches further. A first pass with
+release 1.1's spine, its double-width wires and 160 um feed pitch, and the
+tile's clock pin at 0.92 of its width, put the tile's pins 41 ps later at
+global route than at 8 engines, and its latest register at 667 ps against
+593 ps. The means were then taken in the plan's order:
+
+* The spine's wires are 0.16 um wide on M6 and M7, the first wide width of
+  the width table, in place of double width. The feed's repeaters stand
+  200 um apart, three of them instead of four.
+* The tile's clock pin moves to 0.70 of the tile width, between the
+  survivor and traceback pins and 21.6 um from the tap over the tile's
+  middle. At 0.435, west of the survivor pins, its trunk overflowed one gcell
+  of the window pins' M5 escapes at global route.
+
+No aspect change was needed. The tile's tree then reaches its latest register
+219 ps after its pin at SS in the flow's estimate, against 224 ps with the pin
+at 0.92. Flat timing of the routed levels on the flow's own extraction, at SS
+in mode ``func``, splits the insertion at the latest sink as follows:
+
+=================  ==================  ==================
+Segment            8 engines (ps)      12 engines (ps)
+=================  ==================  ==================
+Feed               142.5               130.4
+Branches           184.3               188.4
+Tap to tile pin    56.7                52.7
+Tile tree          199.0               195.7
+Insertion          582.5               567.1
+Skew, whole domain 36.7                37.7
+=================  ==================  ==================
+
+The 8-engine figures are those of release 1.1's layouts rebuilt in this
+session, byte-equal to the released ones. The flat timing of the release run
+(``signoff-5``) read 600.9 ps on the sign-off command's extraction of the same
+layouts, 18.4 ps more.
+The derivative is therefore expected near 585 ps in sign-off extraction,
+against the target of 620 ps and the limit of 650 ps. The local skew is
+6.6 ps to a neighbour and 20.2 ps to an own macro pin at SS.

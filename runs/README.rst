@@ -70,6 +70,10 @@ signoff-5       tile   b7cd371             sign-off   +14.0     0    +5.7   0   
 signoff-5       lane   b7cd371             sign-off   +113.1    0    +4.6   n/a       0      156,369, 74%          46,274
 release-1.1     tile   b7cd371             sign-off   +14.0     0    +5.7   0         0      8,597, 71%            59,227
 release-1.1     lane   b7cd371             sign-off   +113.1    0    +4.6   n/a       0      156,369, 74%          46,274
+route-12e-1     lane   69b0ae3, work tree  global     +40.9     0    +15.0  n/a       n/a    n/a                   n/a
+route-12e-2     tile   69b0ae3, work tree  global     n/a       n/a  n/a    1         n/a    n/a                   n/a
+route-12e       tile   7e3475e             routed     +10.6     0    +12.8  0         0      11,855, 69%           82,657
+route-12e       lane   7e3475e             routed     +36.7     0    +12.8  0         0      205,111, 75%          47,017
 ==============  =====  ==================  =========  ========  ===  =====  ========  =====  ====================  ======
 
 The first 8-engine synthesis of the top stopped on the feeder and was run
@@ -120,12 +124,18 @@ cells of the top leave out its tiles and macros. The records:
 - ``release-1.1.rst``: the release run of release 1.1, ``make signoff`` from a
   clean checkout of b7cd371 (``signoff-5``) and the release bars of the
   sign-off command at both levels (``release-1.1``).
+- ``route-12e.rst``: the 12-engine derivative through the flow, the clock
+  trials ``route-12e-1`` and ``route-12e-2``, and the routed levels with their
+  flat timing on the flow's extraction.
 
-``npml_tile_placed.png`` and ``npml_lane_placed.png`` show the placed
-levels of ``place-8e`` (release 1.0, before the register gates).
-``npml_tile_routed.png`` shows the gated tile of ``route-tile-3`` and
-``npml_lane_routed.png`` the gated top of ``route-lane-4``, without its M8 and
-M9 mesh, the layouts that ``signoff-4`` signed off. ``npml_lane_drop_VDD.png``
+``npml_tile_placed.png``, ``npml_lane_placed.png``, ``npml_tile_routed.png``
+and ``npml_lane_routed.png`` show release 1.1's placed and routed levels as
+this session's build of them at 8 engines gives them (``make pictures``),
+byte-equal to the layouts of ``route-tile-3`` and ``route-lane-4`` that
+``signoff-4`` and ``signoff-5`` signed off. The routed top is drawn without
+its M8 and M9 mesh. ``npml12_tile_placed.png``, ``npml12_lane_placed.png``,
+``npml12_tile_routed.png`` and ``npml12_lane_routed.png`` show the
+derivative's levels of ``route-12e`` (``make npml12-pictures``). ``npml_lane_drop_VDD.png``
 and ``npml_lane_drop_VSS.png`` map the top's static drop in ``signoff-4``.
 
 The first two lane rows stopped at extraction or carried the faults that their
