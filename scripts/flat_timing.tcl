@@ -2,7 +2,7 @@
 
 set corner $::env(CORNER)
 set mode $::env(SIGNOFF_MODE)
-set report_file build/flat/${corner}_$mode.txt
+set report_file $::env(BUILD)/flat/${corner}_$mode.txt
 if {[info exists ::env(FLAT_REPORT)]} {
   set report_file $::env(FLAT_REPORT)
 }
@@ -343,6 +343,7 @@ foreach pin $sinks {
   if {![info exists lowest] || $arrival < $lowest} {
     set lowest $arrival
     set lowest_pin $name
+    set lowest_object $pin
   }
   if {![info exists highest] || $arrival > $highest} {
     set highest $arrival
@@ -351,6 +352,7 @@ foreach pin $sinks {
   if {![info exists largest] || $late > $largest} {
     set largest $late
     set largest_pin $name
+    set largest_object $pin
   }
 }
 set skew [expr {$highest - $lowest}]
@@ -383,6 +385,173 @@ if {$skew > $skew_limit} {
 }
 if {$largest > $insertion_limit} {
   lappend reasons "insertion [ps $largest] ps"
+}
+
+# insertion by segment
+# Stages are told apart by the names that the top's clock script gives: the feed's repeaters
+# spine_feed_*, the branch buffers spine_<level>_<index> and the tap nets clk_tap_<n>. Every top
+# cell and net below a tap belongs to that tap, and the wire into a tile counts to the tap up to
+# the input of the tile's first cell, because the timer puts the tile pin's arrival at its driver.
+proc clock_path {sink} {
+  set pin $sink
+  set transition rise
+  set path [list [list $pin $transition]]
+  while {![get_property $pin is_port]} {
+    if {[llength $path] > 200} {
+      error "no clock port within 200 stages"
+    }
+    set from ""
+    foreach edge [get_timing_edges -to $pin] {
+      set source [get_property $edge from_pin]
+      if {$source eq $pin || [get_property $edge sense] ni {positive_unate negative_unate}} continue
+      if {"clk" ni [lmap clock [get_property $source clocks] { get_property $clock name }]} continue
+      set from $source
+      set sense [get_property $edge sense]
+    }
+    if {$from eq ""} {
+      error "no clock reaches [get_full_name $pin]"
+    }
+    if {$sense eq "negative_unate"} {
+      set transition [expr {$transition eq "rise" ? "fall" : "rise"}]
+    }
+    set pin $from
+    set path [linsert $path 0 [list $pin $transition]]
+  }
+  if {[get_full_name $pin] ne "clk"} {
+    error "the path starts at [get_full_name $pin], not at the clk port"
+  }
+  return $path
+}
+
+proc split_insertion {sink} {
+  global tiles
+  set path [clock_path $sink]
+  set port_net [get_full_name [get_nets -of_objects [get_ports clk]]]
+  set order {feed branches tap tile}
+  set stages {}
+  set class ""
+  set tap ""
+  for {set index 1} {$index < [llength $path]} {incr index} {
+    lassign [lindex $path $index-1] from from_transition
+    lassign [lindex $path $index] to to_transition
+    set kind net
+    set name [get_full_name [get_nets -of_objects $from]]
+    if {![get_property $from is_port] && [get_property $from direction] eq "input"} {
+      set kind cell
+      set name [get_full_name [get_cells -of_objects $from]]
+    }
+    set previous $class
+    set class ""
+    if {[regexp {^([^/]+)/} $name -> instance] && $instance in $tiles} {
+      if {$tap eq "" || [lindex $tiles $tap] ne $instance} {
+        error "$name is fed from [expr {$tap eq "" ? "no tap" : "clk_tap_$tap"}]"
+      }
+      set class tile
+    } elseif {$kind eq "cell" && [regexp {^spine_feed_[0-9]+$} $name]} {
+      set class feed
+    } elseif {$kind eq "net" && ($name eq $port_net || [regexp {^spine_feed_net_[0-9]+$} $name])} {
+      set class feed
+    } elseif {$kind eq "cell" && $previous eq "feed" && [get_full_name [get_nets -of_objects $from]] eq $port_net} {
+      set class feed
+    } elseif {[regexp {^spine_([0-9]+_[0-9]+|net_[0-9]+_[0-9]+)$} $name]} {
+      set class branches
+    } elseif {$kind eq "net" && [regexp {^clk_tap_([0-9]+)$} $name -> tap]} {
+      set class tap
+    } elseif {$previous eq "tap" && [string first / $name] < 0} {
+      set class tap
+    }
+    if {$class eq ""} {
+      error "cannot classify the $kind $name"
+    }
+    if {$previous ne "" && [lsearch $order $class] < [lsearch $order $previous]} {
+      error "the $kind $name ($class) follows the $previous"
+    }
+    lappend stages [list $from $from_transition $to $to_transition $kind $class]
+  }
+  foreach needed {feed branches tap} {
+    if {[lsearch -index 5 $stages $needed] < 0} {
+      error "no $needed stage"
+    }
+  }
+  return [list $tap $stages]
+}
+
+proc arrival {pin transition side} {
+  if {$side eq "midway"} {
+    return [expr {([get_property $pin arrival_max_$transition] + [get_property $pin arrival_min_$transition]) / 2}]
+  }
+  get_property $pin arrival_${side}_$transition
+}
+
+# cells and delay by segment, with the port's own arrival in the feed
+proc segments {stages side} {
+  lassign [lindex $stages 0] port transition
+  set result [dict create feed [list 0 [arrival $port $transition $side]]]
+  set top_sink [expr {[lsearch -index 5 $stages tile] < 0}]
+  foreach stage $stages {
+    lassign $stage from from_transition to to_transition kind class
+    if {$class eq "tap" && $top_sink} {
+      set class top
+    }
+    lassign [expr {[dict exists $result $class] ? [dict get $result $class] : {0 0.0}}] cells delay
+    set delay [expr {$delay + [arrival $to $to_transition $side] - [arrival $from $from_transition $side]}]
+    if {$kind eq "cell"} {
+      incr cells
+    }
+    dict set result $class [list $cells $delay]
+  }
+  return $result
+}
+
+set split_sinks [list latest $largest_object earliest $lowest_object]
+foreach {label sink} $split_sinks {
+  if {[catch {split_insertion $sink} result]} {
+    lappend reasons "no insertion split at [get_full_name $sink] ($result)"
+  } else {
+    lassign $result tap($label) stages($label)
+  }
+}
+if {[info exists stages(latest)] && [info exists stages(earliest)]} {
+  set columns [list [segments $stages(latest) max] [segments $stages(earliest) max] [segments $stages(earliest) midway]]
+  note "Insertion by segment (ps)"
+  note
+  note "Latest: $largest_pin on clk_tap_$tap(latest), the largest insertion, late arrivals"
+  note "Earliest: $lowest_pin on clk_tap_$tap(earliest), late and midway arrivals"
+  note
+  note [format "%-16s %6s %9s %6s %9s %9s" Segment Cells Latest Cells Earliest Midway]
+  foreach segment {feed branches tap tile top total} label {Feed Branches "Tap to tile pin" "Tile tree" "Top tree" Total} {
+    set row [format %-16s $label]
+    foreach column $columns with_cells {1 1 0} {
+      set cell_count -
+      set delay -
+      if {$segment eq "total"} {
+        set cell_count [tcl::mathop::+ {*}[lmap value [dict values $column] { lindex $value 0 }]]
+        set delay [ps [tcl::mathop::+ {*}[lmap value [dict values $column] { lindex $value 1 }]]]
+      } elseif {[dict exists $column $segment]} {
+        lassign [dict get $column $segment] cell_count delay
+        set delay [ps $delay]
+      }
+      if {$with_cells} {
+        append row [format " %6s %9s" $cell_count $delay]
+      } else {
+        append row [format " %9s" $delay]
+      }
+    }
+    note $row
+  }
+  note
+  foreach label {latest earliest} side {max midway} {
+    note "Clock path to the $label sink ($side arrivals, ps)"
+    note
+    lassign [lindex $stages($label) 0] port transition
+    note [format "  %-72s %-9s %8s" [get_full_name $port] feed [ps [arrival $port $transition $side]]]
+    foreach stage $stages($label) {
+      lassign $stage from from_transition to to_transition kind class
+      set delay [expr {[arrival $to $to_transition $side] - [arrival $from $from_transition $side]}]
+      note [format "  %-72s %-9s %8s %7s" [get_full_name $to] $class [ps [arrival $to $to_transition $side]] [ps $delay]]
+    }
+    note
+  }
 }
 
 # local skew
