@@ -21,6 +21,7 @@ OTHER_CONFIG = $(if $(filter 8,$(ENGINES)),npml12,npml)
 include tools/tools.mk
 include tools/route.mk
 include scripts/flat_timing.mk
+include scripts/hold_classes.mk
 include scripts/scan_shift.mk
 
 RTL ?= rtl/npml_pkg.sv \
@@ -137,7 +138,7 @@ check-floorplan: $(TILE_LAST).def $(LANE_LAST).def
 	grep -m1 'FAIL outline' $(BUILD)/tile/check_floorplan_other.log
 	echo "floorplan check fails on the other configuration's tile, as it must"
 
-checks: check-floorplan $(TILE_VIEWS)/npml_tile.lef $(TILE_LAST).v $(LANE_LAST).v doc/spec.rst
+checks: check-floorplan hold-classes $(TILE_VIEWS)/npml_tile.lef $(TILE_LAST).v $(LANE_LAST).v doc/spec.rst
 	tclsh scripts/slvt_share.tcl $(TILE_LAST).def $(LANE_LAST).def
 	tclsh scripts/hold_area.tcl $(TILE_LAST).def $(LANE_LAST).def
 	tclsh scripts/pin_alignment.tcl $(TILE_VIEWS)/npml_tile.lef
