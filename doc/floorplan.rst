@@ -529,3 +529,32 @@ layouts, 18.4 ps more.
 The derivative is therefore expected near 585 ps in sign-off extraction,
 against the target of 620 ps and the limit of 650 ps. The local skew is
 6.6 ps to a neighbour and 20.2 ps to an own macro pin at SS.
+
+Hold buffers at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's hold buffers were counted by the path that each one pads
+(``make checks``, ``scripts/hold_classes.tcl``). At 8 engines more than half
+of them pad the sample inputs into the input stage, whose flops the top's
+tree clocks later than the reference pin of the port budgets, and the rest
+pad the scan paths, the tiles' macro ports and the top's own paths. None of
+these classes follows the engine count, and the top keeps its cell area
+(7,205 against 7,176 um2), so the share was expected to stay near 6.1% at
+12 engines, not to rise with fewer top flops: the top loses only 312 flops,
+because the traceback holds three blocks' words at 12 engines.
+
+=====================  ==================  ==================
+Class                  8 engines           12 engines
+=====================  ==================  ==================
+Sample and other ports 2,986, 243.0 um2    3,346, 281.3 um2
+Scan                   1,082, 86.3 um2     1,131, 89.0 um2
+Tile to macro          667, 63.3 um2       630, 59.8 um2
+Top internal           523, 43.7 um2       311, 24.8 um2
+Top register and tile  19, 1.5 um2         45, 3.7 um2
+All                    5,277, 6.08%        5,463, 6.39%
+=====================  ==================  ==================
+
+The derivative's share rose by 0.31 points, all of it on the sample inputs,
+whose input stage sits 53 ps after the reference pin at FF against 46 ps at
+8 engines, at the west end of the longer feed. Clocking the input stage
+earlier in the top's tree would recover it and is left open.

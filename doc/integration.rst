@@ -13,6 +13,31 @@ The block is not signed off until the release sign-off passes at both levels,
 and the README gives its outcome. Measured figures name the run in ``runs/``
 that they come from.
 
+Configurations
+--------------
+
+The same RTL is built in two configurations, which differ only in the number
+of engines a tile.
+
+=============  =======  ===========  ============  ==================  =====================
+Configuration  Engines  Latency      Tile          Strip               Sign-off levels
+=============  =======  ===========  ============  ==================  =====================
+released       8        248 cycles   90.72 x       872.208 x 179.28    ``npml_tile``,
+                                     136.08 um     um                  ``npml_lane``
+derivative     12       152 cycles   108.0 x       1,010.448 x 203.04  ``npml12_tile``,
+                                     159.84 um     um                  ``npml12_lane``
+=============  =======  ===========  ============  ==================  =====================
+
+Only the derivative meets the PCS's latency budget of 196 cycles. A chip
+takes one configuration, and that configuration's views are released as one
+set, the top's and the tile's from the same commit and build. The two sets
+share module names, ports and pin order but not outline, pin positions,
+clock figures, timing models or bumps, so views of the two must never be
+mixed. ``make views`` builds the released set under ``build/`` and ``make
+npml12-views`` the derivative's under ``build/npml12/``. The sections below
+give the released configuration, and the section 12-engine configuration
+gives every figure of the derivative that differs.
+
 Outline
 -------
 

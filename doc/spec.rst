@@ -69,29 +69,23 @@ and ``npml12_lane``.
    Figure               8 engines (release 1.1)       12 engines
    ===================  ============================  ============================
    Tile, synthesized    53,228 cells, 7,339.7 um2     75,967 cells, 10,243.4 um2
-   Tile, placed         59,227 cells                  about 84,300 cells (estimate)
-   Top, placed          46,274 cells                  not yet placed
-   Lane, placed         520,090 cells                 about 721,000 cells (estimate)
+   Tile, placed         59,227 cells                  82,657 cells
+   Top, placed          46,274 cells                  47,017 cells
+   Lane, placed         520,090 cells                 708,273 cells
    ===================  ============================  ============================
 
-The 8-engine figures are those of the release 1.1 sign-off. The 12-engine
-tile was synthesized with its register clock gates (``make ENGINES=12
-synth-tile``), and 12,216 of its cells are registers. The planned figures were
-about 77,000 cells and 10,400 um2, scaled from the ungated synthesis at 12
-engines (83,243 cells, 11,025 um2) by what the gates saved at 8. The four
-extra engines cost 22,739 cells, about 5,700 an engine with its share of the
-window reader and survivor writer, and the tile stays below the 110,000
-synthesized cells that one level's sign-off fits on this machine.
-
-The placed counts at 12 engines are estimates until the derivative is placed,
-and the placed figures will replace them. In release 1.1 the tile placed at
-1.11 times its synthesized cells (59,227 against 53,228), and the 12-engine
-tile is taken at the same ratio. The top placed at 1.74 times its own
-synthesized cells (46,274 against 26,652), so the tile's ratio is not applied
-to the lane as a whole, and the top is taken at its 8-engine placed count
-until it is placed at 12 engines. The planned size of the derivative is
-therefore corrected from about 735,000 placed cells (8 x 86,000 and a top of
-47,000) to about 8 x 84,300 + 46,274, or 721,000.
+The 8-engine figures are those of the release 1.1 sign-off, and the 12-engine
+placed figures those of the derivative's routed layouts (run ``route-12e``).
+The 12-engine tile was synthesized with its register clock gates (``make
+ENGINES=12 synth-tile``), and 12,216 of its cells are registers. The planned
+figures were about 77,000 cells and 10,400 um2, scaled from the ungated
+synthesis at 12 engines (83,243 cells, 11,025 um2) by what the gates saved at
+8. The four extra engines cost 22,739 cells, about 5,700 an engine with its
+share of the window reader and survivor writer, and the tile stays below the
+110,000 synthesized cells that one level's sign-off fits on this machine. The
+tile places at 1.09 times its synthesized cells (1.11 at 8 engines), and the
+top at 1.79 times its own 26,235, so the planned size of the derivative is
+corrected from about 735,000 placed cells to 708,273.
 
 Ten engines would need one and a half words of payload, and eleven give no
 whole payload. Seven need 336 samples of window for each engine, which exceeds
