@@ -1,3 +1,39 @@
+Release 1.2, in preparation
+===========================
+
+Release 1.2 adds the 12-engine derivative, which meets the PCS's latency
+budget (152 cycles against 196), beside the 8-engine configuration of release
+1.1, from one RTL and one checkout. It is not released yet: the release run,
+one ``make signoff`` of a clean checkout of the release commit that rebuilds
+and signs off all four levels, and ``signoff run --release --record`` at
+``npml12_tile`` and ``npml12_lane``, one level at a time, has not been made.
+The README gives the state of each level and the runs that it rests on.
+
+========================  ===============================================================
+Item                      Change against 1.1
+========================  ===============================================================
+RTL                       the engine count comes from the define ``NPML_ENGINES`` of the
+                          build (8 without it); no other change
+Configurations            ``make ENGINES=12`` or ``make npml12-TARGET`` builds the
+                          derivative in ``build/npml12``, signed off as
+                          ``npml12_tile`` and ``npml12_lane``; ``make signoff`` rebuilds
+                          and signs off all four levels, tiles first and each top alone
+Flow                      the derivative's tile outline (108.0 x 159.84 um) and strip
+                          (1,010.448 x 203.04 um), its tile clock pin at 0.70 of the
+                          width, and its spine on 0.16 um wires with repeaters 200 um
+                          apart; the 8-engine layouts are rebuilt byte for byte
+Checks                    the gating check, the floorplan check and the bump check
+                          judge one configuration and are seen to fail on the other's;
+                          flat timing splits the insertion by segment; the top's hold
+                          buffers are counted by path class
+Sign-off                  the derivative's configurations with their locked limits, its
+                          own allow list of constant read bits and its bump pattern
+Testbench                 unchanged, locked
+========================  ===============================================================
+
+Release runs from 1.2 on write ``runs/signoff.csv`` with ``--record`` for every
+level that they sign off.
+
 Release 1.1
 ===========
 

@@ -1,4 +1,20 @@
 name,figure,value
+npml12_tile,bench_decisions_per_cycle,48
+npml12_tile,bench_latency_cycles,152
+npml12_tile,bench_power_from_ns,620.361
+npml12_tile,bench_power_to_ns,4491.52
+npml12_tile,cell_area_um2,11785.8
+npml12_tile,core_area_um2,17124.6
+npml12_tile,die_area_um2,17262.7
+npml12_tile,excepted_endpoints,0
+npml12_tile,exceptions,2
+npml12_tile,hold_slack_ns,0.01229
+npml12_tile,period_ns,0.903
+npml12_tile,power_mw,52.5439
+npml12_tile,setup_slack_ns,0.004316
+npml12_tile,synth_cells,75967
+npml12_tile,timed_endpoints,50833
+npml12_tile,wire_length_um,451647
 npml_lane,bench_decisions_per_cycle,48
 npml_lane,bench_latency_cycles,248
 npml_lane,bench_power_from_ns,793.737

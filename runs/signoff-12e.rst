@@ -1,0 +1,60 @@
+signoff-12e: sign-off of the 12-engine derivative
+=================================================
+
+The sign-off command ran on the layouts of run ``route-12e``, in the working
+checkout, one level at a time and with nothing else on the machine but the
+jobs named below. Peak memory is the machine's used memory, sampled every 15
+s over the run.
+
+Tile
+----
+
+The first run (``-j 8``, 05:24 to 06:13, 49 min) passed every check but the
+record, since ``runs/signoff.csv``
+had no rows for the new level::
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for npml12_tile: run once with --record, and commit it
+   SIGNOFF FAIL npml12_tile (not signed off): 27 passed; failed: record; ...
+
+It ran again with ``--record`` and ``-j 10``, from 06:16 to 06:58 (42 min), and
+passed, with the figures of the first run digit for digit. A start at 04:59
+on the tile with its clock pin at 0.92 was stopped when the pin moved
+(``route-12e``). Its peak was 47.9
+GB of 47 GB, while a bench and mutant run of the derivative's top (``-j 6``)
+shared the machine, which must not be repeated. Alone, the first run peaked
+at 30.6 GB::
+
+   SIGNOFF PASS npml12_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+=============================  ======================  ======================
+Figure                         8 engines (signoff-5)   12 engines
+=============================  ======================  ======================
+Setup slack, SS                +14.0 ps                +4.3 ps
+Hold slack, FF                 +5.7 ps                 +12.3 ps
+Latency (bench)                248 cycles              152 cycles
+Static drop, worst rail        0.297%                  0.265%
+Power, typical workload        37.18 mW                52.54 mW
+Synthesized cells              53,228                  75,967
+Placed cells                   59,227                  82,657
+Cell area                      8,596.9 um2             11,785.8 um2
+Tile outline                   12,345 um2              17,262.7 um2 (goal 18,100)
+Coverage, lines and branches   100%, 97.9%             100%, 97.9%
+Mutants, main and control      29 of 30, 20 of 20      28 of 30, 19 of 20
+=============================  ======================  ======================
+
+Power by class at the workload, typical corner (mW):
+
+=================  ===========  ===========  ======
+Class              8 engines    12 engines   Ratio
+=================  ===========  ===========  ======
+Sequential         15.19        21.45        1.41
+Clock              4.60         6.49         1.41
+Combinational      17.40        24.61        1.41
+Leakage            0.12         0.18         1.47
+Total              37.18        52.54        1.41
+=================  ===========  ===========  ======
+
+The tile comes within 1% of the specification's expected 53 mW. Its setup
+slack is the thinnest figure: +4.3 ps at SS against +10.6 ps in the flow's own
+timer, on the recursion of one engine.
