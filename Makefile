@@ -44,7 +44,7 @@ TILE_LAST = $(BUILD)/tile_route/6_final
 LANE_LAST = $(BUILD)/lane_route/6_final
 
 .PHONY: test-parts bench-tile bench-lane sizes-9 sizes-12 drop-maps test signoff views macro-power route-clean-lane model four-state bench test-sizes route-clean-tile synth-tile place-tile synth-lane place-lane early-tile early-lane check-stage check-floorplan \
-  checks eq-tile eq-lane pictures ci-flow layouts bumps
+  checks eq-tile eq-lane pictures ci-flow layouts bumps bench-lanes
 .DELETE_ON_ERROR:
 
 # tile
@@ -231,7 +231,7 @@ four-state:
 	echo "four-state check fails without a reset, as it must"
 
 # bench, coverage and mutants through the sign-off command
-SIGNOFF_JOBS ?= 12
+SIGNOFF_JOBS ?= 8
 bench: bench-tile bench-lane
 
 bench-tile:
@@ -244,12 +244,17 @@ bench-lane:
 npml12-%:
 	$(MAKE) --no-print-directory ENGINES=12 $*
 
-# the parts run side by side, longest first; each keeps its own thread count
+# the parts run side by side, longest first, each with its own thread count; the two tops'
+# mutant runs go one after the other, since their proofs take up to 12 GB each
 test:
 	$(MAKE) --no-print-directory -j4 --output-sync=target test-parts
 	@echo "all tests passed"
 
-test-parts: npml12-ci-flow bench-lane ci-flow npml12-bench-lane model four-state npml12-four-state bench-tile npml12-bench-tile test-sizes
+test-parts: npml12-ci-flow ci-flow bench-lanes model four-state npml12-four-state bench-tile npml12-bench-tile test-sizes
+
+bench-lanes:
+	$(MAKE) --no-print-directory bench-lane
+	$(MAKE) --no-print-directory npml12-bench-lane
 
 # every level of both configurations from the checkout to GDS and views, the sign-off command
 # at each level, tiles first and each top alone, then the own checks of each configuration;
