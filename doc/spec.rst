@@ -658,9 +658,13 @@ so it is 18 entries deep at 12 engines against 30 at 8.
 
 Before each level's clock tree is built, every gate is copied on its own
 enable until no copy drives more than 24 flops, the load of a leaf buffer of
-the tree, and each copy is placed at the middle of its flops with a drive for
-its load (ICGx2 up to 8 flops, ICGx3 up to 16, ICGx4 up to 24, all SLVT like
-the tree's buffers). The tree takes the gates' clock pins as sinks and
+the tree, and at the top also until the flops of each copy lie within 60 um
+(half perimeter). Each copy is placed at the middle of its flops with a drive
+for its load (ICGx2 up to 8 flops, ICGx3 up to 16, ICGx4 up to 24, all SLVT
+like the tree's buffers). The span rule splits no gate at 8 engines, where the
+widest copy spans 57.1 um. At 12 engines the tracebacks' held words spread
+further along the band, and it adds 88 copies to the 219 that the count
+alone gives. The tree takes the gates' clock pins as sinks and
 balances them ahead of the free flops by the gates' own delay, so gated and
 free flops arrive together within the insertion shares of 280 ps (tile) and
 320 ps (top).

@@ -35,22 +35,24 @@ proc sink_center {sinks} {
   list [expr {$x / $count}] [expr {$y / $count}]
 }
 
-# halves along the longer side until every part fits
-proc sink_parts {sinks most} {
+# halves along the longer side until every part fits, in its count and, where a widest span
+# is given, in the half perimeter of its flops
+proc sink_parts {sinks most {widest 0}} {
   set count [llength $sinks]
-  if {$count <= $most} {
-    return [list $sinks]
-  }
   set xs [lmap iterm $sinks { lindex [center [$iterm getInst]] 0 }]
   set ys [lmap iterm $sinks { lindex [center [$iterm getInst]] 1 }]
   set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set wide [expr {$widest > 0 && $count > 1 && [ord::dbu_to_microns [expr {$span_x + $span_y}]] > $widest}]
+  if {$count <= $most && !$wide} {
+    return [list $sinks]
+  }
   set axis [expr {$span_x >= $span_y ? 0 : 1}]
   set keyed [lmap iterm $sinks { list [lindex [center [$iterm getInst]] $axis] [[$iterm getInst] getName] $iterm }]
   set sorted [lmap entry [lsort -integer -index 0 [lsort -index 1 $keyed]] { lindex $entry 2 }]
-  set parts [expr {($count + $most - 1) / $most}]
+  set parts [expr {max(($count + $most - 1) / $most, 2)}]
   set first [expr {($count * (($parts + 1) / 2) + $parts - 1) / $parts}]
-  concat [sink_parts [lrange $sorted 0 [expr {$first - 1}]] $most] [sink_parts [lrange $sorted $first end] $most]
+  concat [sink_parts [lrange $sorted 0 [expr {$first - 1}]] $most $widest] [sink_parts [lrange $sorted $first end] $most $widest]
 }
 
 proc gate_master {count sizes} {
@@ -62,7 +64,7 @@ proc gate_master {count sizes} {
   return [lindex $sizes end]
 }
 
-proc split_register_gates {block most sizes} {
+proc split_register_gates {block most sizes {widest 0}} {
   set db [ord::get_db]
   set power [$block findNet VDD]
   set ground [$block findNet VSS]
@@ -79,7 +81,7 @@ proc split_register_gates {block most sizes} {
       }
     }
     if {[llength $sinks] == 0} continue
-    set parts [sink_parts $sinks $most]
+    set parts [sink_parts $sinks $most $widest]
     set clock [[$gate findITerm CLK] getNet]
     set enable [[$gate findITerm ENA] getNet]
     set test [[$gate findITerm SE] getNet]

@@ -148,7 +148,7 @@ foreach inst [$block getInsts] {
 
 # register gates among their flops, before their clock pins go to the taps
 source flow/clock_gates.tcl
-lassign [split_register_gates $block $gate_most_sinks $gate_sizes] gate_count copy_count
+lassign [split_register_gates $block $gate_most_sinks $gate_sizes $lane_gate_widest] gate_count copy_count
 puts "register gates: $gate_count, copies: $copy_count"
 
 # every sink of the port net moves to the tap nearest to it, each tile to its own

@@ -84,6 +84,10 @@ if {$engines == 12} {
 }
 # A register gate drives no more flops than a leaf buffer of the tree, with a drive for its load.
 set gate_most_sinks 24
+# At the top a gate's flops also stay within 60 um (half perimeter). The tracebacks' held words
+# spread along the band at 12 engines, and one gate's 16 flops over 106 um broke the clock slew
+# limit at TT.
+set lane_gate_widest 60
 set gate_sizes {8 ICGx2_ASAP7_75t_SL 16 ICGx3_ASAP7_75t_SL 24 ICGx4_ASAP7_75t_SL}
 set tile_row_y 0.0
 set grid_step 2.16
