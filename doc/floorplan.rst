@@ -461,7 +461,7 @@ Tile area                  12,345 um2              17,263 um2 (goal 18,100)
 Placed utilization         67.7%                   67%
 Routed utilization         71%                     69%
 Strip                      872.2 x 179.3 um        1,010.4 x 203.0 um
-Strip area                 156,369 um2             205,111 um2 (goal 214,000)
+Strip area                 156,369 um2             205,161 um2 (goal 214,000)
 Aspect                     4.87:1                  4.98:1
 =========================  ======================  ======================
 
@@ -523,9 +523,12 @@ Skew, whole domain 36.7                37.7
 =================  ==================  ==================
 
 The 8-engine figures are those of release 1.1's layouts rebuilt in this
-session, byte-equal to the released ones. The flat timing of the release run
-(``signoff-5``) read 600.9 ps on the sign-off command's extraction of the same
-layouts, 18.4 ps more.
+session, byte-equal to the released ones. On the sign-off command's
+extraction of the same layouts (run ``signoff-5``) the split reads 149.3 ps of
+feed, 196.1 ps of branches, 56.3 ps from the tap to the tile pin and 199.2 ps
+of tile tree, 600.9 ps in all and 18.4 ps more, almost all of it on the two
+longest spine wires, into the middle buffer and from it to the second
+level.
 The derivative is therefore expected near 585 ps in sign-off extraction,
 against the target of 620 ps and the limit of 650 ps. The local skew is
 6.6 ps to a neighbour and 20.2 ps to an own macro pin at SS.
@@ -553,6 +556,18 @@ Top internal           523, 43.7 um2       311, 24.8 um2
 Top register and tile  19, 1.5 um2         45, 3.7 um2
 All                    5,277, 6.08%        5,463, 6.39%
 =====================  ==================  ==================
+
+The top's trees are built and evened out as at 8 engines, and evening them
+out added fewer hold buffers than there. Hold buffers of the top, counted in
+each stage's database:
+
+=============================  ==================  ==================
+Stage                          8 engines           12 engines
+=============================  ==================  ==================
+After the trees (4_cts)        3,269, 261.6 um2    2,984, 255.2 um2
+Trees evened out (4_even)      3,662, 295.9 um2    3,318, 283.2 um2
+Repaired on global routes      5,277, 437.9 um2    5,463, 458.7 um2
+=============================  ==================  ==================
 
 The derivative's share rose by 0.31 points, all of it on the sample inputs,
 whose input stage sits 53 ps after the reference pin at FF against 46 ps at

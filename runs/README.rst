@@ -73,7 +73,7 @@ release-1.1     lane   b7cd371             sign-off   +113.1    0    +4.6   n/a 
 route-12e-1     lane   69b0ae3, work tree  global     +40.9     0    +15.0  n/a       n/a    n/a                   n/a
 route-12e-2     tile   69b0ae3, work tree  global     n/a       n/a  n/a    1         n/a    n/a                   n/a
 route-12e       tile   7e3475e             routed     +10.6     0    +12.8  0         0      11,855, 69%           82,657
-route-12e       lane   7e3475e             routed     +36.7     0    +12.8  0         0      205,111, 75%          47,017
+route-12e       lane   7e3475e             routed     +36.7     0    +12.8  0         0      205,161, 75%          47,017
 ==============  =====  ==================  =========  ========  ===  =====  ========  =====  ====================  ======
 
 The first 8-engine synthesis of the top stopped on the feeder and was run
