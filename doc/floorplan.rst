@@ -509,7 +509,9 @@ global route than at 8 engines, and its latest register at 667 ps against
 No aspect change was needed. The tile's tree then reaches its latest register
 219 ps after its pin at SS in the flow's estimate, against 224 ps with the pin
 at 0.92. Flat timing of the routed levels on the flow's own extraction, at SS
-in mode ``func``, splits the insertion at the latest sink as follows:
+in mode ``func``, splits the insertion at the latest sink as follows. The
+12-engine column is the top before the register gates' span rule below
+(run ``route-12e``), whose latest sink is a tile register as at 8 engines.
 
 =================  ==================  ==================
 Segment            8 engines (ps)      12 engines (ps)
@@ -529,9 +531,17 @@ feed, 196.1 ps of branches, 56.3 ps from the tap to the tile pin and 199.2 ps
 of tile tree, 600.9 ps in all and 18.4 ps more, almost all of it on the two
 longest spine wires, into the middle buffer and from it to the second
 level.
-The derivative is therefore expected near 585 ps in sign-off extraction,
-against the target of 620 ps and the limit of 650 ps. The local skew is
-6.6 ps to a neighbour and 20.2 ps to an own macro pin at SS.
+
+At the top, each register gate's copies are also held within 60 um, since
+one gate of the tracebacks' held words spread its 16 flops over 106 um of the
+band and broke the clock slew limit at TT. With that rule (run
+``route-12e-span``) the latest sink is a tap return register of the band, at
+573.7 ps on the flow's extraction (132.8 ps of feed, 183.8 ps of branches and
+257.0 ps of the top's tree), with 42.5 ps of skew and local skews of 5.8 ps
+to a neighbour and 19.9 ps to an own macro pin at SS. At FF the insertion is
+389.0 ps and the skew 28.2 ps. The derivative is therefore expected near
+590 ps in sign-off extraction, against the target of 620 ps and the limit of
+650 ps.
 
 Hold buffers at the top
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -542,34 +552,35 @@ of them pad the sample inputs into the input stage, whose flops the top's
 tree clocks later than the reference pin of the port budgets, and the rest
 pad the scan paths, the tiles' macro ports and the top's own paths. None of
 these classes follows the engine count, and the top keeps its cell area
-(7,205 against 7,176 um2), so the share was expected to stay near 6.1% at
+(7,205 against 7,155 um2), so the share was expected to stay near 6.1% at
 12 engines, not to rise with fewer top flops: the top loses only 312 flops,
 because the traceback holds three blocks' words at 12 engines.
 
-=====================  ==================  ==================
-Class                  8 engines           12 engines
-=====================  ==================  ==================
-Sample and other ports 2,986, 243.0 um2    3,346, 281.3 um2
-Scan                   1,082, 86.3 um2     1,131, 89.0 um2
-Tile to macro          667, 63.3 um2       630, 59.8 um2
-Top internal           523, 43.7 um2       311, 24.8 um2
-Top register and tile  19, 1.5 um2         45, 3.7 um2
-All                    5,277, 6.08%        5,463, 6.39%
-=====================  ==================  ==================
+=====================  ==================  ==================  ==================
+Class                  8 engines           12, route-12e       12, route-12e-span
+=====================  ==================  ==================  ==================
+Sample and other ports 2,986, 243.0 um2    3,346, 281.3 um2    2,552, 221.1 um2
+Scan                   1,082, 86.3 um2     1,131, 89.0 um2     1,004, 76.7 um2
+Tile to macro          667, 63.3 um2       630, 59.8 um2       769, 71.2 um2
+Top internal           523, 43.7 um2       311, 24.8 um2       336, 28.4 um2
+Top register and tile  19, 1.5 um2         45, 3.7 um2         36, 2.9 um2
+All                    5,277, 6.08%        5,463, 6.39%        4,697, 5.60%
+=====================  ==================  ==================  ==================
 
 The top's trees are built and evened out as at 8 engines, and evening them
 out added fewer hold buffers than there. Hold buffers of the top, counted in
 each stage's database:
 
 =============================  ==================  ==================
-Stage                          8 engines           12 engines
+Stage                          8 engines           12, route-12e-span
 =============================  ==================  ==================
-After the trees (4_cts)        3,269, 261.6 um2    2,984, 255.2 um2
-Trees evened out (4_even)      3,662, 295.9 um2    3,318, 283.2 um2
-Repaired on global routes      5,277, 437.9 um2    5,463, 458.7 um2
+After the trees (4_cts)        3,269, 261.6 um2    3,097, 258.0 um2
+Trees evened out (4_even)      3,662, 295.9 um2    3,308, 277.7 um2
+Repaired on global routes      5,277, 437.9 um2    4,697, 400.4 um2
 =============================  ==================  ==================
 
-The derivative's share rose by 0.31 points, all of it on the sample inputs,
-whose input stage sits 53 ps after the reference pin at FF against 46 ps at
-8 engines, at the west end of the longer feed. Clocking the input stage
-earlier in the top's tree would recover it and is left open.
+Before the span rule the share rose to 6.39%, all of it on the sample inputs,
+whose input stage sat 53 ps after the reference pin at FF against 46 ps at 8
+engines. With the register gates held within 60 um the band's trees are
+evened out with less spread, and the share fell to 5.60%, below release
+1.1's 6.08%.

@@ -70,12 +70,13 @@ and ``npml12_lane``.
    ===================  ============================  ============================
    Tile, synthesized    53,228 cells, 7,339.7 um2     75,967 cells, 10,243.4 um2
    Tile, placed         59,227 cells                  82,657 cells
-   Top, placed          46,274 cells                  47,017 cells
-   Lane, placed         520,090 cells                 708,273 cells
+   Top, placed          46,274 cells                  46,315 cells
+   Lane, placed         520,090 cells                 707,571 cells
    ===================  ============================  ============================
 
 The 8-engine figures are those of the release 1.1 sign-off, and the 12-engine
-placed figures those of the derivative's routed layouts (run ``route-12e``).
+placed figures those of the derivative's routed layouts (runs ``route-12e``
+and ``route-12e-span``).
 The 12-engine tile was synthesized with its register clock gates (``make
 ENGINES=12 synth-tile``), and 12,216 of its cells are registers. The planned
 figures were about 77,000 cells and 10,400 um2, scaled from the ungated
@@ -84,8 +85,8 @@ synthesis at 12 engines (83,243 cells, 11,025 um2) by what the gates saved at
 share of the window reader and survivor writer, and the tile stays below the
 110,000 synthesized cells that one level's sign-off fits on this machine. The
 tile places at 1.09 times its synthesized cells (1.11 at 8 engines), and the
-top at 1.79 times its own 26,235, so the planned size of the derivative is
-corrected from about 735,000 placed cells to 708,273.
+top at 1.77 times its own 26,235, so the planned size of the derivative is
+corrected from about 735,000 placed cells to 707,571.
 
 Ten engines would need one and a half words of payload, and eleven give no
 whole payload. Seven need 336 samples of window for each engine, which exceeds

@@ -74,6 +74,7 @@ route-12e-1     lane   69b0ae3, work tree  global     +40.9     0    +15.0  n/a 
 route-12e-2     tile   69b0ae3, work tree  global     n/a       n/a  n/a    1         n/a    n/a                   n/a
 route-12e       tile   7e3475e             routed     +10.6     0    +12.8  0         0      11,855, 69%           82,657
 route-12e       lane   7e3475e             routed     +36.7     0    +12.8  0         0      205,161, 75%          47,017
+route-12e-span  lane   5ef8e17             routed     +24.5     0    +13.4  0         0      205,161, 75%          46,315
 ==============  =====  ==================  =========  ========  ===  =====  ========  =====  ====================  ======
 
 The first 8-engine synthesis of the top stopped on the feeder and was run
@@ -125,8 +126,9 @@ cells of the top leave out its tiles and macros. The records:
   clean checkout of b7cd371 (``signoff-5``) and the release bars of the
   sign-off command at both levels (``release-1.1``).
 - ``route-12e.rst``: the 12-engine derivative through the flow, the clock
-  trials ``route-12e-1`` and ``route-12e-2``, and the routed levels with their
-  flat timing on the flow's extraction.
+  trials ``route-12e-1`` and ``route-12e-2``, the routed levels with their
+  flat timing on the flow's extraction, and the top built again with the
+  register gates' span rule (``route-12e-span``).
 
 ``npml_tile_placed.png``, ``npml_lane_placed.png``, ``npml_tile_routed.png``
 and ``npml_lane_routed.png`` show release 1.1's placed and routed levels as

@@ -46,33 +46,65 @@ The pin's trunk ran down on M5 beside the window pins' escapes. The third
 pass put the pin at 0.70, in the gap between the survivor and traceback
 pins, and both levels routed.
 
+Gate span at the top
+--------------------
+
+The first sign-off of this top (``signoff-12e``) failed the clock check at
+TT on one register gate of the tracebacks' held words::
+
+   FAIL  clocks       14 of 16 items passed, 1585 s
+           fail slew/func/TT: 73.339 ps (at most 60), g_position[0].u_traceback.held_word[81]$_DFF_P_/CLK; 7 of 9538 pins over
+
+The gate drove 16 flops over 106 um of the band, because at 12 engines the
+tracebacks hold three blocks' words and the placer spreads them east along
+the decision bus. The copies of the top's register gates are now split also
+until each copy's flops lie within 60 um. At 8 engines the widest copy spans
+57.1 um, so the rule splits nothing there (239 copies with and without it);
+at 12 engines it gives 307 copies instead of 219. The top was built again
+from its placement (run ``route-12e-span``), and ``signoff run --only
+clocks,slack,electrical`` passed on it before its whole sign-off::
+
+   PASS  clocks       16 of 16 items passed, 828 s
+
+==========================  ==================  ==================
+Figure, top                 route-12e           route-12e-span
+==========================  ==================  ==================
+Register gates, copies      376                 464
+Final (setup / hold)        +36.7 / +12.8 ps    +24.5 / +13.4 ps
+Placed cells                47,017              46,315
+Hold buffers, cell area     6.39%               5.60%
+SLVT cells                  5.6%                6.1%
+Insertion at SS (flow)      567.1 ps            573.7 ps
+Skew at SS (flow)           37.7 ps             42.5 ps
+==========================  ==================  ==================
+
 Results
 -------
 
 ==========================  ==================  ==================
-Figure                      Tile                Top
+Figure                      Tile                Top (route-12e-span)
 ==========================  ==================  ==================
 Placed, ideal clocks        +25.3 ps, 67%       +55.5 ps, 75%
-After the tree              +1.3 / +15.0 ps     +43.1 / +15.0 ps
-Global route, repaired      +10.3 / +15.0 ps    +27.1 / +15.0 ps
-Final (setup / hold)        +10.6 / +12.8 ps    +36.7 / +12.8 ps
+After the tree              +1.3 / +15.0 ps     +34.7 / +15.0 ps
+Global route, repaired      +10.3 / +15.0 ps    +15.3 / +15.0 ps
+Final (setup / hold)        +10.6 / +12.8 ps    +24.5 / +13.4 ps
 Overflow after repair       0                   0
 Router markers              0                   0
-Placed cells                82,657              47,017
+Placed cells                82,657              46,315
 Routed utilization          69%                 75%
-SLVT cells                  16.1%               5.6%
-Hold buffers, cell area     2.46%               6.39%
+SLVT cells                  16.1%               6.1%
+Hold buffers, cell area     2.46%               5.60%
 ==========================  ==================  ==================
 
 Slacks are the flow's own at SS (setup) and at the worse of SS and FF
-(hold). The lane places 8 x 82,657 + 47,017 = 708,273 cells.
+(hold). The lane places 8 x 82,657 + 46,315 = 707,571 cells.
 
 Flat timing of the routed levels on the flow's own extraction
-(``make npml12-flat-SS-func FLAT_INPUTS=layout``) passes, with 567.1 ps of
-insertion at the latest sink (``u_tile2/u_window_reader/g_engine[0].row[0]``),
-37.7 ps of skew over 107,276 sinks, and 6.6 ps of local skew to a neighbour
-and 20.2 ps to an own macro pin. The same script on release 1.1's layouts
-reads 582.5 ps::
+(``make npml12-flat-SS-func FLAT_INPUTS=layout``, and FF) passes. Before the
+span rule it gave 567.1 ps of insertion at the latest sink
+(``u_tile2/u_window_reader/g_engine[0].row[0]``), 37.7 ps of skew over
+107,276 sinks, and 6.6 ps of local skew to a neighbour and 20.2 ps to an own
+macro pin. The same script on release 1.1's layouts reads 582.5 ps::
 
    Segment           Cells    Latest  Cells  Earliest    Midway
    Feed                  3     130.4      3     130.4     122.9
@@ -81,6 +113,11 @@ reads 582.5 ps::
    Tile tree             6     195.7      4     163.4     151.6
    Total                15     567.1     13     526.0     494.3
 
+On the top of ``route-12e-span`` the latest sink is a tap return register of
+the band, at 573.7 ps (feed 132.8, branches 183.8, top tree 257.0), with
+42.5 ps of skew, and 5.8 ps and 19.9 ps of local skew at SS. At FF the
+insertion is 389.0 ps and the skew 28.2 ps.
+
 Both levels' own stage and floorplan checks, the router marker check, both
-equivalence proofs and ``make npml12-checks`` pass on these layouts. Not run
-here: flat timing at FF and in mode ``shift``, which the sign-off runs take.
+equivalence proofs and ``make npml12-checks`` pass on these layouts, on the
+tops of both ``route-12e`` and ``route-12e-span``.
