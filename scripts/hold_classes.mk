@@ -4,7 +4,7 @@ HOLD_DIR = $(BUILD)/hold_classes
 
 .PHONY: hold-classes hold-classes-dangling
 
-hold-classes: hold-classes-dangling
+hold-classes: hold-classes-dangling $(HOLD_DATABASE)
 	rm -f $(HOLD_DIR)/lane.txt
 	$(call layout,scripts/hold_classes.tcl,$(HOLD_DIR)/lane.log,HOLD_DATABASE=$(HOLD_DATABASE) HOLD_REPORT=$(HOLD_DIR)/lane.txt) \
 	  || { tail -1 $(HOLD_DIR)/lane.log; exit 1; }
