@@ -1,5 +1,5 @@
 # hold buffers of the top by the path class that each sits on
-HOLD_DATABASE ?= $(LANE_LAST).odb
+HOLD_DATABASE ?= $(BUILD)/lane_route/6_final.odb
 HOLD_DIR = $(BUILD)/hold_classes
 
 .PHONY: hold-classes hold-classes-dangling
