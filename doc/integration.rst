@@ -316,6 +316,100 @@ timed in that mode too. Flat timing
 of the whole block reads the top's netlist and SPEF with the tile's netlist
 and SPEF on each tile instance.
 
+12-engine configuration
+-----------------------
+
+The derivative's views have the same ports, pin order, clocks, modes, resets
+and register map as the released set. The figures below are those that
+differ. ``prdata[10]`` is no longer constant at 12 engines, because the
+identification value carries the engine count, so the read data bits that are
+zero in every register are ``prdata[31]``, ``prdata[29]``, ``prdata[28]`` and
+``prdata[15:12]``. The first slot's decisions leave 152 cycles after it.
+
+==============================  ==================================================
+Item                            Value
+==============================  ==================================================
+Outline                         1,010.448 x 203.04 um, 205,161 um2 (4.98:1)
+Tile                            108.0 x 159.84 um, eight copies in R0
+West pins                       396 on M4 at 10 tracks, ``clk`` at y = 199.788 um
+East pins                       190 on M4 at 21 tracks
+==============================  ==================================================
+
+Flat timing of both levels on the flow's own extraction gives these figures
+for ``clk`` (run ``route-12e-span``). Each sink counts at the mean of its
+early and late arrival, and the largest insertion is a late arrival. The
+release's figures above come from the sign-off extraction, which read
+18.4 ps more insertion on the same 8-engine layouts.
+
+===============================  ==============  ==============  =====
+Figure (ps)                      SS              FF              Limit
+===============================  ==============  ==============  =====
+Earliest sink                    496.8           337.3
+Tile registers, mean per tile    515.0 to 521.4  353.3 to 358.8
+Latest sink                      539.3           365.5
+Largest insertion                573.7           389.0           650
+Skew over 107,276 sinks          42.5            28.2            120
+Local skew, tile to neighbour    5.8             3.4             30
+Local skew, tile to its macros   19.9            20.5            30
+===============================  ==============  ==============  =====
+
+The timing model gives these figures from the pins, with 20 ps input slew, 5
+fF load and the 5% derate of cell and net delays (``make npml12-views-check``
+on the layouts of run ``route-12e``). Each agrees with flat timing of the
+block within 0.8 ps at every port.
+
+==================  ========================  ========  ========
+Ports               Figure                    SS (ps)   FF (ps)
+==================  ========================  ========  ========
+``in_sample``       setup time                -111.6    -154.3
+                    hold time                 319.4     262.2
+``in_valid``        setup time                -146.3    -169.7
+                    hold time                 284.5     243.0
+``out_decision``    clock to output, late     882.1     533.3
+                    clock to output, early    690.2     425.3
+``out_valid``       clock to output, late     880.9     524.3
+                    clock to output, early    766.0     463.7
+APB inputs          setup time                681.7     279.0
+                    hold time                 148.5     125.6
+APB outputs         clock to output, late     683.5     387.7
+                    clock to output, early    404.8     245.5
+==================  ========================  ========  ========
+
+A 12-engine tile draws 52.5 mW at the workload (run ``signoff-12e``), 83 mA
+a rail at 0.63 V, with a static drop of 0.265% inside it. The top's first
+sign-off, on the layout before the register gates' span rule (``route-12e``),
+counted 572 mW for the lane with each macro at 3.032 mW or more, and a drop
+of 0.88% on VDD and 1.32% on VSS against the top's share of 2.5%. These are
+estimates for the same reason as above.
+
+The top's grid has the released set's layers and widths, with M9 straps of
+2.264 um at a 6.528 um pitch (18 over each tile pitch of 117.504 um). The
+bump pattern has 8 rows, one every 25.38 um with the lowest VDD row at
+y = 12.69 um, and a bump every 39.168 um in a row, 100 VDD and 104 VSS in all.
+It is ``[power]`` in ``signoff/npml12_lane.toml``, written by ``make
+npml12-bumps`` from the derivative's final DEF.
+
+The scan chains keep their order and clocks. ``make npml12-scan-shift``
+traced and shifted all nine in the routed netlists of run ``route-12e``.
+
+=======  =======  =========  ==============  =======  ========
+Chain    Clock    Flops      Of which in     Length   Inverts
+                  at top     tiles
+=======  =======  =========  ==============  =======  ========
+0        clk      1,181      12,216          13,397   yes
+1        clk      1,184      12,216          13,400   no
+2        clk      1,184      12,216          13,400   no
+3        clk      1,187      12,216          13,403   yes
+4        clk      1,182      12,216          13,398   no
+5        clk      1,185      12,216          13,401   yes
+6        clk      1,183      12,216          13,399   yes
+7        clk      1,190      12,216          13,406   no
+8        pclk     42         0               42       no
+=======  =======  =========  ==============  =======  ========
+
+The derivative's views are the files of the table in Views under
+``build/npml12/`` instead of ``build/``, built by ``make npml12-views``.
+
 Estimates and open items
 ------------------------
 
