@@ -252,8 +252,10 @@ Findings
 The derivative builds the same RTL at 12 engines, signed off as
 ``npml12_tile`` and ``npml12_lane``. Its section of the plan was reviewed
 against the requirements, the rest of the plan and the run records of
-releases 1.0 and 1.1. The tests and runs named in the last column are still
-to be run on the derivative.
+releases 1.0 and 1.1. The checks of H3 and H5, the trials and flat timing of
+H4 on the flow's extraction, and CI with all four flows have run (runs
+``route-12e``, ``route-12e-span`` and ``signoff-12e``). The clean ``make
+signoff`` of the release commit that H2 names has not run yet.
 
 .. list-table::
    :header-rows: 1

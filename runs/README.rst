@@ -75,6 +75,7 @@ route-12e-2     tile   69b0ae3, work tree  global     n/a       n/a  n/a    1   
 route-12e       tile   7e3475e             routed     +10.6     0    +12.8  0         0      11,855, 69%           82,657
 route-12e       lane   7e3475e             routed     +36.7     0    +12.8  0         0      205,161, 75%          47,017
 route-12e-span  lane   5ef8e17             routed     +24.5     0    +13.4  0         0      205,161, 75%          46,315
+signoff-12e     tile   7e3475e             sign-off   +4.3      0    +12.3  0         0      11,786, 69%           82,657
 ==============  =====  ==================  =========  ========  ===  =====  ========  =====  ====================  ======
 
 The first 8-engine synthesis of the top stopped on the feeder and was run
@@ -129,6 +130,8 @@ cells of the top leave out its tiles and macros. The records:
   trials ``route-12e-1`` and ``route-12e-2``, the routed levels with their
   flat timing on the flow's extraction, and the top built again with the
   register gates' span rule (``route-12e-span``).
+- ``signoff-12e.rst``: sign-off of the derivative's levels, with peak memory,
+  job counts and power by class beside the 8-engine figures.
 
 ``npml_tile_placed.png``, ``npml_lane_placed.png``, ``npml_tile_routed.png``
 and ``npml_lane_routed.png`` show release 1.1's placed and routed levels as
