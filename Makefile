@@ -260,7 +260,7 @@ bench-lanes:
 # at each level, tiles first and each top alone, then the own checks of each configuration;
 # every part runs and any failure fails the target
 SIGNOFF_LEVEL_JOBS ?= 8
-SIGNOFF_DERIVATIVE_TOP_JOBS ?= 6
+SIGNOFF_DERIVATIVE_TOP_JOBS ?= 4
 OWN_CHECKS = four-state scan-shift flat-timing checks macro-power views-check mutant-proofs bench-checks
 signoff:
 	$(MAKE) --no-print-directory ENGINES=8 layouts
