@@ -375,12 +375,11 @@ APB outputs         clock to output, late     683.5     387.7
                     clock to output, early    404.8     245.5
 ==================  ========================  ========  ========
 
-A 12-engine tile draws 52.5 mW at the workload (run ``signoff-12e``), 83 mA
-a rail at 0.63 V, with a static drop of 0.265% inside it. The top's first
-sign-off, on the layout before the register gates' span rule (``route-12e``),
-counted 572 mW for the lane with each macro at 3.032 mW or more, and a drop
-of 0.88% on VDD and 1.32% on VSS against the top's share of 2.5%. These are
-estimates for the same reason as above.
+A 12-engine tile draws 52.5 mW at the workload, 83 mA a rail at 0.63 V, with
+a static drop of 0.265% inside it, and the lane draws 572.0 mW, 908 mA a
+rail, with a drop of 1.06% on VDD and 1.32% on VSS against the top's share
+of 2.5% (run ``signoff-12e``). Each macro counts with at least 3.035 mW. These
+are estimates for the same reason as above.
 
 The top's grid has the released set's layers and widths, with M9 straps of
 2.264 um at a 6.528 um pitch (18 over each tile pitch of 117.504 um). The

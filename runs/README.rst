@@ -76,6 +76,7 @@ route-12e       tile   7e3475e             routed     +10.6     0    +12.8  0   
 route-12e       lane   7e3475e             routed     +36.7     0    +12.8  0         0      205,161, 75%          47,017
 route-12e-span  lane   5ef8e17             routed     +24.5     0    +13.4  0         0      205,161, 75%          46,315
 signoff-12e     tile   7e3475e             sign-off   +4.3      0    +12.3  0         0      11,786, 69%           82,657
+signoff-12e     lane   d683eb4, work tree  sign-off   +34.1     0    +10.2  0         0      205,161, 75%          46,315
 ==============  =====  ==================  =========  ========  ===  =====  ========  =====  ====================  ======
 
 The first 8-engine synthesis of the top stopped on the feeder and was run

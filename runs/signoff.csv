@@ -1,4 +1,21 @@
 name,figure,value
+npml12_lane,bench_decisions_per_cycle,48
+npml12_lane,bench_latency_cycles,152
+npml12_lane,bench_power_from_ns,620.361
+npml12_lane,bench_power_to_ns,4491.52
+npml12_lane,cell_area_um2,7154.67
+npml12_lane,core_area_um2,205161
+npml12_lane,die_area_um2,205161
+npml12_lane,excepted_endpoints,184
+npml12_lane,exceptions,8
+npml12_lane,hold_slack_ns,0.010157
+npml12_lane,max_delays_ns,10.903
+npml12_lane,period_ns,0.903
+npml12_lane,power_mw,571.991
+npml12_lane,setup_slack_ns,0.034139
+npml12_lane,synth_cells,26195
+npml12_lane,timed_endpoints,54328
+npml12_lane,wire_length_um,654461
 npml12_tile,bench_decisions_per_cycle,48
 npml12_tile,bench_latency_cycles,152
 npml12_tile,bench_power_from_ns,620.361
