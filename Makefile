@@ -1,4 +1,6 @@
 # configuration: engines a tile, and the build folder and sign-off levels that go with it
+# make signoff takes both configurations unless an engine count is given
+SIGNOFF_ENGINES := $(or $(ENGINES),8 12)
 ENGINES ?= 8
 ifeq ($(ENGINES),8)
 CONFIG = npml
@@ -256,33 +258,41 @@ bench-lanes:
 	$(MAKE) --no-print-directory bench-lane
 	$(MAKE) --no-print-directory npml12-bench-lane
 
-# every level of both configurations from the checkout to GDS and views, the sign-off command
-# at each level, tiles first and each top alone, then the own checks of each configuration;
-# every part runs and any failure fails the target
+# Every level of one configuration (ENGINES=8 or ENGINES=12), or of both, from the checkout
+# to GDS and views, then the sign-off command at each level, tiles first and each top alone,
+# then the own checks. Every part runs and any failure fails the target. RELEASE=1 runs each
+# level once with the release bars, whose record check holds the figures to runs/signoff.csv.
+# The sign-off command writes that file only in a run of its own, without the release bars.
 SIGNOFF_LEVEL_JOBS ?= 8
 SIGNOFF_DERIVATIVE_TOP_JOBS ?= 4
+SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
+SIGNOFF_LEVELS = $(foreach engines,$(SIGNOFF_ENGINES),$(if $(filter 8,$(engines)),npml,npml12)_tile) \
+                 $(foreach engines,$(SIGNOFF_ENGINES),$(if $(filter 8,$(engines)),npml,npml12)_lane)
 OWN_CHECKS = four-state scan-shift flat-timing checks macro-power views-check mutant-proofs bench-checks
 signoff:
-	$(MAKE) --no-print-directory ENGINES=8 layouts
-	$(MAKE) --no-print-directory ENGINES=12 layouts
+	@echo "$$(date +%T) layouts of $(SIGNOFF_ENGINES) engines"
+	for engines in $(SIGNOFF_ENGINES); do \
+	  $(MAKE) --no-print-directory ENGINES=$$engines layouts || exit 1; \
+	done
 	mkdir -p build/signoff
 	@failed=""; \
-	for level in npml_tile npml12_tile npml_lane npml12_lane; do \
+	for level in $(SIGNOFF_LEVELS); do \
 	  jobs=$(SIGNOFF_LEVEL_JOBS); \
 	  if [ $$level = npml12_lane ]; then jobs=$(SIGNOFF_DERIVATIVE_TOP_JOBS); fi; \
-	  signoff run signoff/$$level.toml -j $$jobs > build/signoff/$$level.log 2>&1; \
-	  tail -1 build/signoff/$$level.log; \
+	  echo "$$(date +%T) signoff run signoff/$$level.toml -j $$jobs $(SIGNOFF_FLAGS)"; \
+	  signoff run signoff/$$level.toml -j $$jobs $(SIGNOFF_FLAGS) > build/signoff/$$level.log 2>&1; \
+	  echo "$$(date +%T) $$(tail -1 build/signoff/$$level.log)"; \
 	  tail -1 build/signoff/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
 	done; \
-	for engines in 8 12; do \
+	for engines in $(SIGNOFF_ENGINES); do \
 	  for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory ENGINES=$$engines $$check > build/signoff/$$check-$$engines.log 2>&1 \
 	      || failed="$$failed $$check-$$engines"; \
-	    echo "$$check, $$engines engines: $$(tail -1 build/signoff/$$check-$$engines.log)"; \
+	    echo "$$(date +%T) $$check, $$engines engines: $$(tail -1 build/signoff/$$check-$$engines.log)"; \
 	  done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; \
-	echo "signed off at all four levels, own checks passed"
+	echo "$$(date +%T) signed off at $(words $(SIGNOFF_LEVELS)) levels ($(SIGNOFF_LEVELS)), own checks passed"
 
 # one configuration's layouts and hand-off views
 layouts: finish-tile views-tile-route finish-lane views-lane

@@ -3,11 +3,9 @@ Release 1.2, in preparation
 
 Release 1.2 adds the 12-engine derivative, which meets the PCS's latency
 budget (152 cycles against 196), beside the 8-engine configuration of release
-1.1, from one RTL and one checkout. It is not released yet: the release run,
-one ``make signoff`` of a clean checkout of the release commit that rebuilds
-and signs off all four levels, and ``signoff run --release --record`` at
-``npml12_tile`` and ``npml12_lane``, one level at a time, has not been made.
-The README gives the state of each level and the runs that it rests on.
+1.1, from one RTL and one checkout. It is not released yet: the release runs
+of the two configurations, described below, have not both been made. The
+README gives the state of each level and the runs that it rests on.
 
 ========================  ===============================================================
 Item                      Change against 1.1
@@ -17,7 +15,9 @@ RTL                       the engine count comes from the define ``NPML_ENGINES`
 Configurations            ``make ENGINES=12`` or ``make npml12-TARGET`` builds the
                           derivative in ``build/npml12``, signed off as
                           ``npml12_tile`` and ``npml12_lane``; ``make signoff`` rebuilds
-                          and signs off all four levels, tiles first and each top alone
+                          and signs off all four levels, tiles first and each top alone,
+                          or one configuration with ``ENGINES=8`` or ``ENGINES=12``;
+                          ``RELEASE=1`` applies the release bars
 Flow                      the derivative's tile outline (108.0 x 159.84 um) and strip
                           (1,010.448 x 203.04 um), its tile clock pin at 0.70 of the
                           width, and its spine on 0.16 um wires with repeaters 200 um
@@ -31,8 +31,34 @@ Sign-off                  the derivative's configurations with their locked limi
 Testbench                 unchanged, locked
 ========================  ===============================================================
 
-Release runs from 1.2 on write ``runs/signoff.csv`` with ``--record`` for every
-level that they sign off.
+Running a release
+-----------------
+
+A release is run from a clean clone of the release commit, placed beside the
+locked limits, with an empty build folder, one configuration a session, and
+both configurations at the same commit:
+
+.. code-block:: sh
+
+   make signoff ENGINES=8 RELEASE=1
+   make signoff ENGINES=12 RELEASE=1
+
+Each rebuilds one configuration from the RTL to GDS and views, runs the
+sign-off command on its tile and then on its top alone, and then runs that
+configuration's own checks. ``RELEASE=1`` runs each level's sign-off once,
+as ``signoff run --release``. Its record check holds the run's main figures
+within 2% of ``runs/signoff.csv``, so the figures must have been recorded with
+``--record`` on the same layouts before the release commit. The sign-off
+command refuses ``--record`` together with the release bars ("CI and
+releases compare figures with the record; write it in a run of your own").
+``make signoff`` without an engine count rebuilds and signs off all four
+levels, which takes longer than one session.
+
+The tiles and the 8-engine top are signed off at 8 jobs and the derivative's
+top at ``SIGNOFF_DERIVATIVE_TOP_JOBS`` (4). The sign-off of a top holds about
+10 GB in the sign-off command itself, and its mutant check starts two proofs
+of the flat top that grow to about 12 GB each, beside the timing, routing and
+simulation jobs. Run records give each level's job count and peak memory.
 
 Release 1.1
 ===========
