@@ -77,6 +77,8 @@ route-12e       lane   7e3475e             routed     +36.7     0    +12.8  0   
 route-12e-span  lane   5ef8e17             routed     +24.5     0    +13.4  0         0      205,161, 75%          46,315
 signoff-12e     tile   7e3475e             sign-off   +4.3      0    +12.3  0         0      11,786, 69%           82,657
 signoff-12e     lane   d683eb4, work tree  sign-off   +34.1     0    +10.2  0         0      205,161, 75%          46,315
+mutants-12e     both   3dd3769, work tree  RTL        n/a       n/a  n/a    n/a       n/a    n/a                   n/a
+memory-12e      lane   575c8e4             sign-off   n/a       n/a  n/a    n/a       n/a    n/a                   n/a
 ==============  =====  ==================  =========  ========  ===  =====  ========  =====  ====================  ======
 
 The first 8-engine synthesis of the top stopped on the feeder and was run
@@ -133,6 +135,11 @@ cells of the top leave out its tiles and macros. The records:
   register gates' span rule (``route-12e-span``).
 - ``signoff-12e.rst``: sign-off of the derivative's levels, with peak memory,
   job counts and power by class beside the 8-engine figures.
+- ``mutants-survivors.rst``, section "12-engine derivative": run
+  ``mutants-12e``, the nine survivors of the derivative's draws, six answered
+  as in release 1.1 and three by unit checks bound in ``make bench-checks``.
+- ``memory-12e.rst``: the memory of the derivative top's sign-off by phase
+  and process at 4 jobs, and the estimate of its release run.
 
 ``npml_tile_placed.png``, ``npml_lane_placed.png``, ``npml_tile_routed.png``
 and ``npml_lane_routed.png`` show release 1.1's placed and routed levels as

@@ -276,3 +276,215 @@ a trial (a latch and an AND, every flop stepped from its own clock by Yosys's
 ``clk2fflogic``), the moved case was unproven at ``block_end``,
 ``block_valid``, ``pair_end`` and one bit of ``chunk``. Whether that mutant
 would change an output of the gated traceback is not known.
+
+12-engine derivative
+--------------------
+
+The derivative's sign-off (run ``signoff-12e``) draws its mutants from the same
+RTL elaborated at 12 engines, so its draws are new. The tile's check caught 28
+of 30 and 19 of 20, and the top's 26 of 30 and 18 of 20. Neither level
+replaced a survivor by proof, and the top's proofs had not finished after 15
+minutes. The notes of the two reports::
+
+   npml12_tile
+           note: survivor 7 (all): rtl/npml_engine_whiten.sv:61: bit 0 of a constant inverted in '19'(scaled_sample) - prediction', in the logic of g_engine[8].u_engine.u_whiten.prediction_sum (Yosys's $sub, pin A, bit 0 of 17)
+           note: survivor 10 (all): rtl/npml_tile.sv:94: engine_rst_n[0] stuck at 1
+           note: survivor 109 (control): rtl/npml_engine.sv:56: 'phase != 3'd7' stuck at 1, in the logic of g_engine[8].u_engine.sample_valid
+   npml12_lane
+           note: survivor 8 (all): rtl/npml_window_writer.sv:79: 'next_phase == PHASE_BITS'(word)' stuck at 0, in the logic of u_tile4.u_window_writer.capture
+           note: survivor 9 (all): rtl/npml_tile_schedule.sv:49: u_tile4.u_schedule.ahead_sum[1] stuck at 1 in 'ahead_sum >= (SLOT_BITS+1)'(PERIOD)', ...
+           note: survivor 21 (all): rtl/npml_tile.sv:94: u_tile3.engine_rst_n[0] stuck at 1
+           note: survivor 25 (all): rtl/npml_engine_acs.sv:28: bit 2 of 'x - y' stuck at 0 in 'difference < 0', ...
+           note: survivor 91 (control): rtl/npml_engine.sv:56: 'phase != 3'd7' stuck at 1, in the logic of u_tile3.g_engine[2].u_engine.sample_valid
+           note: survivor 92 (control): rtl/npml_engine.sv:82: 'phase == 3'd7' stuck at 1, in the logic of u_tile2.g_engine[10].u_engine.sample_last
+
+Six survivors lie where release 1.1's did, and their answers hold at 12
+engines. The rotation period of 96 slots is a multiple of 4, and the ACS
+compare still reads only the sign of the difference, so both proofs pass
+(113 and 1,046 cells). Every engine is still fully loaded and drains as
+before, so the reset-drain and running-engine assertions pass in all 12 runs
+at 12 engines and still fail on their bad inputs.
+
+The other three are new, and each changes its unit's outputs. The bench does
+not show them because the change is rare or is absorbed further down the
+chain, so each is answered by a check of its unit against the specification,
+bound in ``make bench-checks`` from ``tests/npml_unit_checks.sv``, which passes
+in every run and fails on a copy of the unit with the mutant in every
+instance. Their answers therefore count in neither draw, as for release 1.1's
+bound checks.
+
+=====  ======  ===========================  ======================  ======================================  ==================
+Level  Mutant  Place                        Change                  Answer                                  Result
+=====  ======  ===========================  ======================  ======================================  ==================
+tile   7       ``npml_engine_whiten``,      bit 0 of the scaled     assertion in ``npml_whiten_checks``:    passes in every
+               line 61, engine 8            sample set              state terms follow the specification's  run, fails on the
+                                                                    z                                       copy
+tile   10      ``npml_tile``, line 94       ``engine_rst_n[0]``     reset-drain assertion in                passes in every
+                                            stuck at 1              ``npml_engine_checks``                  run
+tile   109     ``npml_engine``, line 56,    ``phase != 3'd7``       running-engine assertion in             passes in every
+               engine 8                     stuck at 1              ``npml_engine_checks``                  run
+top    8       ``npml_window_writer``,      last window row never   assertion in                            passes in every
+               line 79, ``u_tile4``         staged                  ``npml_window_writer_checks``: each     run, fails on the
+                                                                    row written holds its block's samples   copy
+top    9       ``npml_tile_schedule``,      ``ahead_sum[1]`` stuck  proof ``mutant_schedule_sum_bit1``      equal, 113 cells
+               line 49, ``u_tile4``         at 1
+top    21      ``npml_tile``, line 94,      ``engine_rst_n[0]``     reset-drain assertion                   passes in every
+               ``u_tile3``                  stuck at 1                                                      run
+top    25      ``npml_engine_acs``, line    bit 2 of the            proof ``mutant_acs_difference_bit2``    equal, 1,046 cells
+               28, ``u_tile5``, engine 2,   difference stuck at 0
+               state 1
+top    91      ``npml_engine``, line 56,    ``phase != 3'd7``       running-engine assertion                passes in every
+               ``u_tile3``, engine 2        stuck at 1                                                      run
+top    92      ``npml_engine``, line 82,    ``phase == 3'd7``       assertion in                            passes in every
+               ``u_tile2``, engine 10       stuck at 1 in           ``npml_engine_done_checks``: done       run, fails on the
+                                            ``sample_last``         comes B + 3 cycles after the block      copy
+                                                                    start and in no other cycle
+=====  ======  ===========================  ======================  ======================================  ==================
+
+Whitening (tile mutant 7)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scaled sample 512 y has nine zero bits at the bottom, and the mutant sets
+bit 0, which adds 1 to the whitening sum. z = rnd((512 y - P) / 128) then
+moves by one quarter-LSB where the prediction P = p1 y(n-1) + p2 y(n-2) is 65
+modulo 128, and a branch metric moves only where that step also lies on a
+rounding edge of E / 8. The unit proof of the copy leaves 31 of 250 cells
+unproven, on ``prediction_sum`` and ``z_offset``. In the draw the mutant sits
+in engine 8 of each tile, and all 12 runs passed. With the copy in every
+engine and assertions off, 4 of the 12 runs fail on decisions at 12 engines
+and 3 at 8 (table below), so the change is reached, only too seldom for one
+engine in twelve.
+
+``npml_whiten_checks`` forms z from the unit's own samples and taps by the
+specification's formula, with both older samples zero at the block start, and
+compares z + 68 - c1 lambda(s) with each of the four state terms. On the copy
+it fails at 6,940 ns in the workload run, with every term one above the
+specification's (152, 88, 24 and 8,152 against 151, 87, 23 and 8,151).
+
+Window writer (top mutant 8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window writer writes a block's rows in pairs, one pair a cycle from its
+warm-up word on, and rows whose pair comes after their word has passed wait
+in staging registers. The mutant never stages the block's last row (row
+6W + 5, merge samples 16 to 23), so that row is written from the staging
+register that last held row 5 (payload samples 16 to 23 of the same block).
+Every block of ``u_tile4`` then runs its last 8 merge steps on the wrong
+samples. Its end state and last survivor row change, but the traceback
+follows 16 merge steps on the right samples before it reaches the payload,
+and in the bench's traffic the survivors have merged by then. With the copy
+in all eight tiles and assertions off, all 12 runs still pass, at both sizes.
+
+``npml_window_writer_checks`` keeps each block word as it passes the writer
+and compares every row written with the block's samples, at the macro and
+address that the window map gives. Rows whose word passed before a core reset
+are not judged. On the copy it fails at the first judged write of the last
+row (row 11 at 12 engines, row 23 at 8).
+
+Engine done (top mutant 92)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the mutant, ``sample_last`` no longer waits for step 7, so the engine's
+done output is high in all 8 steps of the block's last row. The survivor
+writer's row counter steps only with ``surv_valid``, which still comes at
+step 7 alone, so the survivor rows do not change, but the block-done notice
+goes out in 8 cycles. The traceback keeps the fields of the latest notice of
+each engine and takes them from N + B + 19, after the last of the 8 (N + B +
+11 for engine 10), so the first 7 are overwritten unused. No other engine of
+``u_tile2`` finishes in those 7 cycles (engine 9 finishes 9 cycles earlier
+and engine 11 8 cycles later), so no notice fields are ORed together in the
+survivor writer. The RTL's own assertions do see the mutant ("engine 10 is
+done without its last row" in the survivor writer, and the traceback's
+assertion that no notice comes for a pending engine), but the sign-off's
+mutated design carries no assertions.
+
+The change is harmless only where no other engine finishes in the 7 cycles
+before the engine's own notice. That holds for every engine at 8 engines, and
+for every engine but engine 0 at 12, where engine 11 finishes 3 cycles before
+engine 0 of the next rotation. The copy in every engine shows this with
+assertions off: at 12 engines the gaps run fails with erased words of engine
+11's blocks sent valid ("slot 569 (block 569, word 0): out_valid 1 expected
+0"), because engine 0's valid bits are ORed into engine 11's notice, and at 8
+engines all 12 runs pass.
+
+``npml_engine_done_checks`` holds the unit's done output to the cycle in which
+its block ends, B + 3 cycles after the block start, and to no other cycle. On
+the copy it fails in the first step of a block's last row, in the same cycle
+as the survivor writer's assertion, so that run goes on past the first error
+(``+verilator+error+limit+20``).
+
+Bad inputs and runs
+~~~~~~~~~~~~~~~~~~~
+
+Before this change ``make npml12-mutant-proofs`` failed on its own bad copy:
+with W = 1 the feeder's remainder is always zero, so clearing its bit 0
+changes nothing, and the copy was proven equal ("proof passed a mutant that
+changes the feeder"). That copy now runs at 8 engines only, and a copy with
+bit 0 set, whose feeder never starts a block, is the bad copy at both sizes.
+Every answer fails on a bad input kept in ``tests/cases``:
+
+====================  ==========================================  ========================================  ======================
+Check                 Bad input                                   Failure at 12 engines                     At 8 engines
+====================  ==========================================  ========================================  ======================
+proofs                ``mutant_feeder_remainder_bit0_high.sed``   ``block_start`` unproven (451 of 452      the same, and as
+                      (no block ever starts)                      cells proven)                             before with bit 0
+                                                                                                            cleared
+engine reset drain    ``bench_checks_short_reset.args``           "engine reset ends 9 cycles after its     the same
+                                                                  last row"
+running engine fed    ``bench_checks_idle_engine.sed``            "running engine gets no row after step    the same
+                                                                  7"
+notice fields taken   ``bench_checks_notice_ignored.sed``         "word valid bits of engine 0 change       the same
+with ``tb_valid``                                                 without a notice"
+erased step, states   ``bench_gaps_erased_state1.sed`` and        "1 of 48 decisions differ" in both        "1 of 48" and "3 of 48
+1 and 3               ``_state3.sed``                                                                       decisions differ"
+whitening             ``bench_checks_whiten_sample_bit0.sed``     "state terms fec00600b0098 differ from    "state terms
+                      (mutant 7 in every engine)                  the specification's whitening,            fa37e23f9400c differ
+                                                                  feb805c0ae097"                            ..."
+window rows           ``bench_checks_window_last_row.sed``        "window row 11 of engine 10 differs from  "window row 23 of
+                      (mutant 8 in every tile)                    its block's samples or address"           engine 7 differs ..."
+engine done           ``bench_checks_done_last_row.sed`` (mutant  "engine done is 1 where its block end is  the same
+                      92 in every engine)                         0"
+====================  ==========================================  ========================================  ======================
+
+The copies of the new mutants, run with their assertions off, give these bench
+results:
+
+==========================  ==================================  ==============================
+Copy, every instance        12 engines                          8 engines
+==========================  ==================================  ==============================
+whitening (mutant 7)        workload 4, gaps 6, taps 1 and      workload 7, gaps 6 and
+                            saturate 3 errors, 8 runs pass      saturate 2 errors, 9 runs pass
+window writer (mutant 8)    all 12 runs pass                    all 12 runs pass
+engine done (mutant 92)     gaps 2,790, saturate 6 and          all 12 runs pass
+                            reset_both 12 errors, 9 runs pass
+==========================  ==================================  ==============================
+
+The runs, on the work tree over 575c8e4 with other jobs on the machine:
+
+==========================================  ====================================  ================
+Run                                         Result                                Time
+==========================================  ====================================  ================
+``make npml12-mutant-proofs``               3 proofs pass, the bad copy fails     3 s
+``make mutant-proofs``                      3 proofs pass, both bad copies fail   4 s
+``make npml12-bench-checks THREADS=4``      12 runs pass with every check, all 8  32 min 21 s
+                                            bad inputs fail
+``make bench-checks THREADS=3``             12 runs pass with every check, all 8  28 min 4 s
+                                            bad inputs fail
+unit proof of the whitening copy, by hand   31 of 250 cells unproven              1 s
+unit proof of the feeder copy with bit 0    equal, 452 cells                      1 s
+cleared, 12 engines, by hand
+copies of mutants 7, 8 and 92, 12 runs      as in the table above                 4 min 16 s (12),
+each with ``+verilator+noassert``                                                 1 min 49 s (8)
+==========================================  ====================================  ================
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off was not run again. The answers add nothing that the sign-off
+bench runs, so both draws keep their counts (28 of 30 and 19 of 20, 26 of 30
+and 18 of 20). Mutants 7 and 8 were simulated only as copies in every
+instance, not in the one instance that the draw mutated. That mutant 92 in
+engine 10 alone changes no output rests on the schedule above and on the
+sign-off's 12 runs, not on a proof. The unit checks are not in the four-state
+run, whose file list is part of the locked testbench, and they have not run
+on netlists or at 9 engines.

@@ -32,7 +32,7 @@ verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --time
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v rtl/lib/fakeregfile_128x64.sv \
   $$(python3 -c "import json; d = json.load(open('designs/$(LANE_LEVEL).json')); \
     print(' '.join(d['files'] + d['bench']['files']).replace('rtl/$(2).sv', '$(MUTANT_DIR)/$(1)/$(2).sv'))") \
-  tb/npml_lane_checks.sv --top-module npml_lane_tb -Mdir $(MUTANT_DIR)/$(1)/obj -o bench > $(MUTANT_DIR)/$(1)/build.log 2>&1
+  tb/npml_lane_checks.sv tests/npml_unit_checks.sv --top-module npml_lane_tb -Mdir $(MUTANT_DIR)/$(1)/obj -o bench > $(MUTANT_DIR)/$(1)/build.log 2>&1
 endef
 
 .PHONY: mutant-proofs bench-checks
@@ -48,16 +48,25 @@ mutant-proofs:
 	$(call mutant_copy,mutant_feeder_remainder_bit3,npml_feeder)
 	$(call mutant_proven,mutant_feeder_remainder_bit3,npml_feeder)
 
+	$(call mutant_copy,mutant_feeder_remainder_bit0_high,npml_feeder)
+	if $(call mutant_prove,mutant_feeder_remainder_bit0_high,npml_feeder); then \
+	  echo "proof passed a feeder that never starts a block"; exit 1; fi
+	grep -q 'Unproven .*block_start' $(MUTANT_DIR)/mutant_feeder_remainder_bit0_high/proof.log
+
+# At 12 engines W is 1 and the remainder is always zero, and clearing its bit 0 changes nothing.
+ifneq ($(ENGINES),12)
 	$(call mutant_copy,mutant_feeder_remainder_bit0,npml_feeder)
 	if $(call mutant_prove,mutant_feeder_remainder_bit0,npml_feeder); then \
 	  echo "proof passed a mutant that changes the feeder"; exit 1; fi
 	grep -q 'Unproven .*block_start' $(MUTANT_DIR)/mutant_feeder_remainder_bit0/proof.log
+endif
 	echo "mutant proofs fail on mutants that change an output, as they must"
 
 # Every bench run passes with the checks bound to the RTL, and each check fails where its
 # invariant breaks. The sign-off bench takes no bound module, so the checks run here and in the
 # four-state run. The gaps run must also fail where an erased step adds a branch metric on one
-# state.
+# state. The unit checks of tests/npml_unit_checks.sv run here only, and each must fail on a copy
+# that carries a mutant which the bench's outputs do not show.
 bench-checks:
 	rm -rf $(MUTANT_DIR)/bench_checks* $(MUTANT_DIR)/bench_gaps*
 	$(call mutant_bench,bench_checks)
@@ -92,4 +101,21 @@ bench-checks:
 	$(call mutant_bench,bench_gaps_erased_state3,npml_engine_acs)
 	$(MUTANT_DIR)/bench_gaps_erased_state3/obj/bench +test=gaps > $(MUTANT_DIR)/bench_gaps_erased_state3/run.log 2>&1 || true
 	grep -m1 'decisions differ' $(MUTANT_DIR)/bench_gaps_erased_state3/run.log
+
+	$(call mutant_copy,bench_checks_whiten_sample_bit0,npml_engine_whiten)
+	$(call mutant_bench,bench_checks_whiten_sample_bit0,npml_engine_whiten)
+	$(MUTANT_DIR)/bench_checks_whiten_sample_bit0/obj/bench +test=workload > $(MUTANT_DIR)/bench_checks_whiten_sample_bit0/run.log 2>&1 || true
+	grep -m1 "differ from the specification's whitening" $(MUTANT_DIR)/bench_checks_whiten_sample_bit0/run.log
+
+	$(call mutant_copy,bench_checks_window_last_row,npml_window_writer)
+	$(call mutant_bench,bench_checks_window_last_row,npml_window_writer)
+	$(MUTANT_DIR)/bench_checks_window_last_row/obj/bench +test=workload > $(MUTANT_DIR)/bench_checks_window_last_row/run.log 2>&1 || true
+	grep -m1 "differs from its block's samples" $(MUTANT_DIR)/bench_checks_window_last_row/run.log
+
+# the survivor writer's own assertion fails in the same cycle, so the run goes on past one error
+	$(call mutant_copy,bench_checks_done_last_row,npml_engine)
+	$(call mutant_bench,bench_checks_done_last_row,npml_engine)
+	$(MUTANT_DIR)/bench_checks_done_last_row/obj/bench +test=workload +verilator+error+limit+20 \
+	  > $(MUTANT_DIR)/bench_checks_done_last_row/run.log 2>&1 || true
+	grep -m1 'engine done is 1 where its block end is 0' $(MUTANT_DIR)/bench_checks_done_last_row/run.log
 	echo "bench checks fail where their invariants break, as they must"

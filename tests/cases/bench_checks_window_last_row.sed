@@ -1,0 +1,1 @@
+s/^        if (next_phase == PHASE_BITS'(word) \&\& staged(word, position)) begin$/        if (next_phase == PHASE_BITS'(word) \&\& staged(word, position) \&\& 6 * word - 3 + position != WINDOW_ROWS - 1) begin/
