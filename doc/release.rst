@@ -3,9 +3,16 @@ Release 1.2, in preparation
 
 Release 1.2 adds the 12-engine derivative, which meets the PCS's latency
 budget (152 cycles against 196), beside the 8-engine configuration of release
-1.1, from one RTL and one checkout. It is not released yet: the release runs
-of the two configurations, described below, have not both been made. The
-README gives the state of each level and the runs that it rests on.
+1.1, from one RTL and one checkout. Its release commit is b848793. It is not
+released yet: of the two release runs described below, only the one at 8
+engines has been made. It gave SIGNOFF PASS with the release bars at
+``npml_tile`` (28 checks) and ``npml_lane`` (30 checks, the power goal of 415
+mW met at 411.39 mW), every figure within the record check's tolerance of
+release 1.1's, and every own check passed. Its netlists, DEFs and views equal
+release 1.1's byte for byte, and its GDS holds the same layout
+(``runs/release-1.2.rst``). The run at 12 engines, at the same commit, is
+still to come. The README gives the state of each level and the runs that it
+rests on.
 
 ========================  ===============================================================
 Item                      Change against 1.1
@@ -28,6 +35,9 @@ Checks                    the gating check, the floorplan check and the bump che
                           buffers are counted by path class
 Sign-off                  the derivative's configurations with their locked limits, its
                           own allow list of constant read bits and its bump pattern
+Bench checks              unit checks of the whitening, the window writer and the
+                          engine's done output, bound in ``make bench-checks``, for the
+                          derivative's mutant survivors
 Testbench                 unchanged, locked
 ========================  ===============================================================
 

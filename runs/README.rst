@@ -79,6 +79,8 @@ signoff-12e     tile   7e3475e             sign-off   +4.3      0    +12.3  0   
 signoff-12e     lane   d683eb4, work tree  sign-off   +34.1     0    +10.2  0         0      205,161, 75%          46,315
 mutants-12e     both   3dd3769, work tree  RTL        n/a       n/a  n/a    n/a       n/a    n/a                   n/a
 memory-12e      lane   575c8e4             sign-off   n/a       n/a  n/a    n/a       n/a    n/a                   n/a
+release-1.2     tile   b848793             sign-off   +14.0     0    +5.7   0         0      8,597, 71%            59,227
+release-1.2     lane   b848793             sign-off   +113.1    0    +4.6   n/a       0      156,369, 74%          46,274
 ==============  =====  ==================  =========  ========  ===  =====  ========  =====  ====================  ======
 
 The first 8-engine synthesis of the top stopped on the feeder and was run
@@ -140,6 +142,8 @@ cells of the top leave out its tiles and macros. The records:
   as in release 1.1 and three by unit checks bound in ``make bench-checks``.
 - ``memory-12e.rst``: the memory of the derivative top's sign-off by phase
   and process at 4 jobs, and the estimate of its release run.
+- ``release-1.2.rst``: the release runs of release 1.2 at commit b848793,
+  ``make signoff ENGINES=8 RELEASE=1`` so far.
 
 ``npml_tile_placed.png``, ``npml_lane_placed.png``, ``npml_tile_routed.png``
 and ``npml_lane_routed.png`` show release 1.1's placed and routed levels as

@@ -19,20 +19,26 @@ Release 1.1, the 8-engine lane, is **signed off** at commit b7cd371: one
 `make signoff` from a clean checkout gave SIGNOFF PASS for the tile and for
 the top, the lane's power goal of 415 mW met at 411.4 mW, with every own check
 passed (run `signoff-5`), and `signoff run --release` passed at both levels
-(run `release-1.1`, [runs/release-1.1.rst](runs/release-1.1.rst)). This
-checkout rebuilds its netlists, DEFs, views and GDS byte for byte.
+(run `release-1.1`, [runs/release-1.1.rst](runs/release-1.1.rst)). At
+commit b848793, `make signoff ENGINES=8 RELEASE=1` from a clean clone gave
+SIGNOFF PASS with the release bars at both 8-engine levels, with release
+1.1's figures within the record check's tolerance and every own check passed
+(run `release-1.2`, 8 engines, [runs/release-1.2.rst](runs/release-1.2.rst)).
+Its netlists, DEFs and views equal release 1.1's byte for byte, and its GDS
+holds the same layout.
 
 Release 1.2, which adds the 12-engine derivative, is **not released yet**. Its
-tile gave SIGNOFF PASS (`npml12_tile`, run `signoff-12e`), and its top gave SIGNOFF PASS (`npml12_lane`, 29 checks, the latency goal among them), both on the working checkout's layouts. The
-release run, one `make signoff` that rebuilds and signs off all four levels
-from a clean checkout of the release commit, and `signoff run --release
---record` at both derivative levels, has not been made. Releases are
-described in [doc/release.rst](doc/release.rst).
+tile gave SIGNOFF PASS (`npml12_tile`, run `signoff-12e`), and its top gave
+SIGNOFF PASS (`npml12_lane`, 29 checks, the latency goal among them), both on
+the working checkout's layouts. Its release run at 12 engines, `make signoff
+ENGINES=12 RELEASE=1` from a clean clone of b848793, has not been made.
+Releases are described in [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
 Figures come from the runs named, recorded in [runs/](runs/README.rst). The
-8-engine column is that of the release run `signoff-5` (commit b7cd371). The
+8-engine column is that of the release run `release-1.2` at 8 engines (commit
+b848793), whose figures equal those of `signoff-5` (commit b7cd371). The
 12-engine column is that of the derivative's sign-off runs `signoff-12e`, on
 the layouts of `route-12e` (tile, commit 7e3475e) and `route-12e-span` (top,
 commit 5ef8e17), and of the own checks on the same layouts. Figures that rest on the SRAM's typical-only Liberty are
@@ -74,17 +80,21 @@ pin ([runs/route-12e.rst](runs/route-12e.rst)), the derivative's tile signed
 off, its top signed off with the register gates held within 60 um at the top, the own checks told which configuration they judge and
 seen to fail on the other's tables, the insertion split by segment in flat
 timing, the top's hold buffers by path class, and the review's cases H1 to H5
-in [doc/design_review.rst](doc/design_review.rst).
+in [doc/design_review.rst](doc/design_review.rst), `make signoff` for one
+configuration with the release bars, the derivative top's sign-off memory
+measured by phase (39.7 GB at 4 jobs), its mutant survivors answered, and the
+8-engine release run of release 1.2.
 
 Open, or not shown:
-- Release 1.2's release run has not been made: no clean `make signoff` of
-  all four levels, and no `signoff run --release --record` at the derivative's
-  levels. CI with both configurations' flows through detailed routing took 2,443 s
-  through `.ci/run` on a clean clone of 11023df with an empty HOME.
-- The 8-engine levels were not signed off again in this checkout. Their
-  layouts equal release 1.1's byte for byte, and CI runs their bench,
-  coverage and mutants, but the sign-off command's other checks were not run
-  at these commits.
+- Release 1.2's run at 12 engines has not been made, so the derivative's
+  column rests on the working checkout's sign-off and on flat timing of the
+  flow's extraction. Its estimate is 4 h 21 min ([runs/memory-12e.rst](runs/memory-12e.rst)).
+- The sign-off command refuses `--record` together with the release bars, so
+  release runs are held to `runs/signoff.csv` by the record check and do not
+  write it.
+- The derivative's survivors 7 (tile), 8 and 92 (top) are answered by unit
+  checks bound in `make bench-checks`, which count in neither mutant draw.
+- The last CI on record took 2,560 s through `.ci/run`.
 - The derivative tile's setup slack is +4.3 ps at SS, its thinnest margin.
 - The engines of the 12-engine tile are placed by timing-driven placement
   without fences; the reason is in [doc/floorplan.rst](doc/floorplan.rst).
@@ -103,7 +113,7 @@ Open, or not shown:
 | Command | What it does |
 |---|---|
 | `make test` | the CI test: model, bench, all four levels through detailed routing, early sign-off, equivalence and own checks of both configurations, four parts at a time (2,443 s through `.ci/run` on a clean clone of 11023df with an empty HOME) |
-| `make signoff` | all four levels to GDS and views, the sign-off command at each level (tiles first, each top alone), and the own checks of both configurations |
+| `make signoff` | all four levels to GDS and views, the sign-off command at each level (tiles first, each top alone), and the own checks of both configurations; `ENGINES=8` or `ENGINES=12` takes one configuration, and `RELEASE=1` applies the release bars |
 | `make npml12-TARGET` | any target below at 12 engines, in `build/npml12` (`make ENGINES=12 TARGET` is the same) |
 | `make views` | GDS, netlists, LEF, Liberty and SPEF of both levels (see the integration notes) |
 | `make flat-timing` | flat timing of the top across both levels at SS and FF, in both modes, with the insertion split by segment |
