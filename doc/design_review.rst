@@ -254,8 +254,11 @@ The derivative builds the same RTL at 12 engines, signed off as
 against the requirements, the rest of the plan and the run records of
 releases 1.0 and 1.1. The checks of H3 and H5, the trials and flat timing of
 H4 on the flow's extraction, and CI with all four flows have run (runs
-``route-12e``, ``route-12e-span`` and ``signoff-12e``). The clean ``make
-signoff`` of the release commit that H2 names has not run yet.
+``route-12e``, ``route-12e-span`` and ``signoff-12e``). A run of all four
+levels takes longer than a session, so the release commit is run one
+configuration at a time with ``make signoff ENGINES=N``, and ``make signoff``
+without an engine count still rebuilds all four. The 8-engine run has passed
+(``release-1.2``), and the 12-engine run of H2 has not run yet.
 
 .. list-table::
    :header-rows: 1
