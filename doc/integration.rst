@@ -424,3 +424,8 @@ for the same reason.
 timing passed at SS and FF in both modes. The tightest margins are the hold
 slack of 4.6 ps at FF between two tap return stages of the top, and the
 tile's own hold slack of 5.7 ps at FF.
+
+Release 1.2's run at 8 engines (commit b848793, ``make signoff ENGINES=8
+RELEASE=1``) rebuilt the same layouts byte for byte and gave SIGNOFF PASS with
+the release bars at both levels, with the figures above. The 8-engine views of
+release 1.2 are therefore those of release 1.1.
