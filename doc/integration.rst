@@ -426,6 +426,7 @@ slack of 4.6 ps at FF between two tap return stages of the top, and the
 tile's own hold slack of 5.7 ps at FF.
 
 Release 1.2's run at 8 engines (commit b848793, ``make signoff ENGINES=8
-RELEASE=1``) rebuilt the same layouts byte for byte and gave SIGNOFF PASS with
+RELEASE=1``) rebuilt the same netlists, DEFs and views byte for byte, and GDS
+with the same layout, and gave SIGNOFF PASS with
 the release bars at both levels, with the figures above. The 8-engine views of
 release 1.2 are therefore those of release 1.1.
