@@ -41,8 +41,8 @@ the flat top, which set the peak, are smaller at 8 engines (8.3 GB each at
 15:05) than at 12.
 
 The rebuilt layouts equal release 1.1's. The synthesized netlists, the final
-netlists, the DEFs, the LEF and the SS and FF Liberty views of both levels
-are byte-equal to those of the release 1.1 run, and both GDS files, whose
+netlists, the DEFs, the flow's SPEF, the LEF and the SS, FF and TT Liberty
+views of both levels are byte-equal to those of the release 1.1 run, and both GDS files, whose
 headers carry the date they were written, hold the same layout (KLayout's
 layout compare: 226 cells in the tile, 500 at the top, no difference). The
 figures therefore equal those of ``signoff-5`` and ``release-1.1``:
