@@ -84,6 +84,7 @@ module npml_control
   logic [TAP_BITS-1:0] finish_low;
   logic [TAP_BITS-1:0] finish_high;
   logic config_start;
+  logic config_take;
   logic snap_start;
 
   // resets and synchronizers
@@ -261,20 +262,25 @@ module npml_control
   assign prdata = {6'b0, read_high, 6'b0, read_low} | (read_id ? ID_OUTSIDE : 32'b0);
 
   // held configuration
+  // A write takes its data when its transfer starts, or when a core reset ends
+  // it while it waits behind a pending transfer. The request is forced from
+  // that cycle until the core reset ends, so the data is sent after it.
   logic cfg_alpha_clk;
   logic cfg_step_clk;
+
+  assign config_take = config_start || (state == CONFIG_BLOCKED && core_in_reset);
 
   always_ff @(posedge pclk) begin
     if (!ctrl_rst_n) begin
       cfg_freeze <= 1'b0;
-    end else if (config_start && is_ctrl) begin
+    end else if (config_take && is_ctrl) begin
       cfg_freeze <= pwdata[0];
     end
   end
 
   clock_gate u_gate_cfg_alpha (
     .clk        (pclk),
-    .enable     (!ctrl_rst_n || (config_start && is_alpha)),
+    .enable     (!ctrl_rst_n || (config_take && is_alpha)),
     .test_enable(scan_en),
     .gated_clk  (cfg_alpha_clk)
   );
@@ -289,7 +295,7 @@ module npml_control
 
   clock_gate u_gate_cfg_step (
     .clk        (pclk),
-    .enable     (!ctrl_rst_n || (config_start && is_step)),
+    .enable     (!ctrl_rst_n || (config_take && is_step)),
     .test_enable(scan_en),
     .gated_clk  (cfg_step_clk)
   );
