@@ -54,8 +54,9 @@ takes the tap set current at the feeder when its first payload word passes
 there. An LMS update made from slot s reaches the tap set of slot
 s + LAT + 20. A configuration write reaches the tap set a number of cycles
 after it completes that depends on the clock crossing. Software that needs
-exact results changes alpha, STEP or FREEZE only while the stream is erased for
-at least LAT + 64 cycles around the write.
+exact results changes alpha, STEP or FREEZE only while the stream is erased
+from LAT + 64 cycles before the write's setup phase until 64 cycles after it
+completes.
 
 Registers
 ---------
@@ -111,24 +112,35 @@ Write of CTRL, ALPHA or STEP                   the held register takes the data,
 Read of TAPS                                   ``pready`` stays low until a
                                                snapshot of p1 and p2, taken in
                                                one core cycle, has crossed
-Write of ID, TAPS, STATUS                      ``pslverr``, no effect
-Read or write of an undefined address          ``pslverr``, read data zero
+Write of ID, TAPS, STATUS                      ``pslverr`` in the access phase's
+                                               first cycle, no effect
+Read or write of an undefined address          ``pslverr`` in the access phase's
+                                               first cycle, read data zero
 Write of CTRL, ALPHA or STEP, or read of       ``pslverr`` at once, no effect,
 TAPS, while STATUS.0 is set                    read data zero
 Core reset asserted while such an access       the access ends with ``pslverr``;
 waits for the core                             a written value stays held and is
                                                sent when the core reset ends
-Any access while the control block is in       ``pready`` stays low until the
-reset (from the second ``pclk`` edge after     control block has left reset,
-``presetn`` falls to the end of its            then the access completes as above
-synchronizer release)
+Any access while the control block is in       ``pready`` is low at the ``pclk``
+reset                                          edges from the third after
+                                               ``presetn`` falls through the
+                                               fifth after it rises, then the
+                                               access completes as above
 =============================================  =================================
+
+At the rated clocks a core-backed access (a write of CTRL, ALPHA or STEP, or a
+read of TAPS) waits at most 8 ``pclk`` cycles once the control block is out of
+reset, unless ``clk`` stops or a core reset ends it.
 
 STATUS.0 is set while the control block sees the core reset, through its own
 synchronizer of ``rst_n`` on ``pclk``. It is therefore set even when ``clk``
-has stopped. STATUS.1 is set from a configuration write until the core has
-acknowledged it, and while STATUS.0 is set, because the held configuration is
-sent again when the core reset ends.
+has stopped. It is set from the second rising edge of ``pclk`` after
+``rst_n`` falls and clear from the fourth after it rises, and core-backed
+accesses are refused on the same timing. STATUS.1 is set from a configuration
+write until the core has acknowledged it, while the reset configuration sent
+after ``presetn`` waits for the core's acknowledge, and while STATUS.0 is set,
+because the held configuration is sent again when the core reset ends. A read
+returns STATUS as it stood in the read's setup phase.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -148,8 +160,9 @@ Window row read and write in one cycle         the schedule never lets them
 Survivor row read and write in one cycle       the schedule never lets them
                                                meet on one row; a bench
                                                assertion checks it
-Second configuration write while the first     waits, with ``pready`` low, until
-is pending                                     the first is acknowledged
+Configuration write while an earlier write     waits, with ``pready`` low, until
+or the reset configuration sent after          that transfer is acknowledged
+``presetn`` is pending
 =============================================  =================================
 
 Tile ports

@@ -487,6 +487,11 @@ synchronized request. Tap read-back crosses the other way as a snapshot of p1
 and p2 with a synchronized handshake. The register map and access rules are in
 the interface document.
 
+``pclk`` may stop while no APB access is under way, and the core runs on. A
+core reset that ends while ``pclk`` is stopped is seen when ``pclk`` runs
+again, and the bound on the first accepted word then counts from the first
+``pclk`` edge after the restart.
+
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -537,7 +542,10 @@ presetn    4 cycles of ``pclk``       clears the control block, whose
 =========  =========================  =========================================
 
 The core reset travels east on the stream, so each tile and each traceback
-leaves reset in step with the first word that reaches it.
+leaves reset in step with the first word that reaches it. After ``rst_n``
+falls, ``out_valid`` and ``out_decision`` carry the same decisions as without
+the reset through the 15th rising edge of ``clk``, and are low and zero from
+the 16th.
 
 After ``rst_n`` ends:
 
@@ -564,7 +572,9 @@ normally. The core keeps running throughout. The control block sends its reset
 configuration (alpha 0, STEP 0, FREEZE 0), and the core takes it within 6
 cycles of ``pclk`` and 4 cycles of ``clk``.
 
-When both resets are asserted together, each does what it does alone.
+When both resets are asserted together, each does what it does alone. While
+``presetn`` is held, the core takes the reset configuration, so after a core
+reset it accepts words as it would with ``presetn`` high.
 
 Scan and clock gating
 ---------------------
