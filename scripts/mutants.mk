@@ -112,6 +112,11 @@ bench-checks:
 	$(MUTANT_DIR)/bench_checks_window_last_row/obj/bench +test=workload > $(MUTANT_DIR)/bench_checks_window_last_row/run.log 2>&1 || true
 	grep -m1 "differs from its block's samples" $(MUTANT_DIR)/bench_checks_window_last_row/run.log
 
+	$(call mutant_copy,bench_checks_config_take_early,npml_control)
+	$(call mutant_bench,bench_checks_config_take_early,npml_control)
+	$(MUTANT_DIR)/bench_checks_config_take_early/obj/bench +test=clock_stop > $(MUTANT_DIR)/bench_checks_config_take_early/run.log 2>&1 || true
+	grep -m1 'held configuration changes while a transfer is pending' $(MUTANT_DIR)/bench_checks_config_take_early/run.log
+
 # the survivor writer's own assertion fails in the same cycle, so the run goes on past one error
 	$(call mutant_copy,bench_checks_done_last_row,npml_engine)
 	$(call mutant_bench,bench_checks_done_last_row,npml_engine)

@@ -149,6 +149,33 @@ module npml_window_writer_checks
 
 endmodule
 
+// The core takes the held configuration at an unknown cycle while a transfer is pending, so
+// the held registers may change then only once the control block sees the core reset.
+module npml_control_hold_checks
+  import npml_pkg::*;
+(
+  input logic                pclk,
+  input logic                ctrl_rst_n,
+  input logic                cfg_pending,
+  input logic                core_in_reset,
+  input logic [TAP_BITS-1:0] cfg_alpha,
+  input logic [3:0]          cfg_step,
+  input logic                cfg_freeze
+);
+
+  int cycles = 0;
+
+  always @(posedge pclk) begin
+    if (cycles < 2) cycles <= cycles + 1;
+  end
+
+  assert property (@(posedge pclk) cycles == 2 && $changed({cfg_alpha, cfg_step, cfg_freeze})
+                   |-> $past(!ctrl_rst_n || !cfg_pending || core_in_reset))
+    else $error("held configuration changes while a transfer is pending, out of core reset");
+
+endmodule
+
 bind npml_engine_whiten npml_whiten_checks u_unit_checks (.*);
 bind npml_engine npml_engine_done_checks u_done_checks (.*);
 bind npml_window_writer npml_window_writer_checks u_unit_checks (.*);
+bind npml_control npml_control_hold_checks u_hold_checks (.*);

@@ -1,0 +1,1 @@
+s/state == CONFIG_BLOCKED && core_in_reset/state == CONFIG_BLOCKED \&\& !core_in_reset/
