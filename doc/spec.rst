@@ -500,10 +500,11 @@ Crossing              Scheme            Rule
 ====================  ================  =====================================
 Configuration         held data,        the ``pclk`` side holds the data
 (pclk to clk)         request toggle    stable while its request differs from
-                      and acknowledge   the acknowledge; the core loads it
-                      toggle            while the synchronized request differs
-                                        from its acknowledge, then copies the
-                                        request into the acknowledge
+                      and acknowledge   the acknowledge, until it sees a core
+                      toggle            reset; the core loads it while the
+                                        synchronized request differs from its
+                                        acknowledge, then copies the request
+                                        into the acknowledge
 Tap snapshot          held data,        the core captures p1 and p2 into the
 (clk to pclk)         request toggle    snapshot register while the
                       and acknowledge   synchronized request differs from its
@@ -519,6 +520,12 @@ control                                 ``pclk`` (assertion asynchronous,
 
 Each toggle is compared as a level, not as an edge, so a side that leaves reset
 with its toggle cleared resumes correctly whatever the other side holds.
+
+A configuration write that a core reset ends while it waits behind a pending
+transfer is loaded into the held registers at the third ``pclk`` edge after
+``rst_n`` falls, more than 20 ns later. The core's control unit takes the
+reset at the 16th ``clk`` edge after the fall, within 14.5 ns at the rated
+clock, so it never loads held data that is changing.
 
 Resets
 ------
