@@ -81,6 +81,11 @@ mutants-12e     both   3dd3769, work tree  RTL        n/a       n/a  n/a    n/a 
 memory-12e      lane   575c8e4             sign-off   n/a       n/a  n/a    n/a       n/a    n/a                   n/a
 release-1.2     tile   b848793             sign-off   +14.0     0    +5.7   0         0      8,597, 71%            59,227
 release-1.2     lane   b848793             sign-off   +113.1    0    +4.6   n/a       0      156,369, 74%          46,274
+signoff-6a      lane   e6a0014             failed     +86.3     0    +13.1  0         0      156,369, 74%          46,449
+signoff-6       tile   e6a0014             sign-off   +14.0     0    +5.7   0         0      8,597, 71%            59,227
+signoff-6       lane   e6a0014             sign-off   +86.3     0    +13.1  0         0      156,369, 74%          46,449
+signoff-6-12e   tile   e6a0014             sign-off   +4.3      0    +12.3  0         0      11,786, 69%           82,657
+signoff-6-12e   lane   e6a0014             sign-off   +92.1     0    +12.5  0         0      205,161, 75%          46,209
 ==============  =====  ==================  =========  ========  ===  =====  ========  =====  ====================  ======
 
 The first 8-engine synthesis of the top stopped on the feeder and was run

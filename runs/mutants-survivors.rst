@@ -488,3 +488,30 @@ engine 10 alone changes no output rests on the schedule above and on the
 sign-off's 12 runs, not on a proof. The unit checks are not in the four-state
 run, whose file list is part of the locked testbench, and they have not run
 on netlists or at 9 engines.
+
+Control mend
+------------
+
+The mend of the held configuration (run ``signoff-6``) brought a new
+survivor into the control draw of both tops: ``core_in_reset`` inverted in
+the new load condition, ``state == CONFIG_BLOCKED && core_in_reset``. The
+copy loads a waiting write while the earlier transfer is still pending, so
+the core could take a value that changes under it, but the last value is the
+same and no bench output differs. It is answered like the derivative's new
+survivors, by a bound unit check that counts in neither draw.
+
+=====  ======  ===========================  ======================  ======================================  ==================
+Level  Mutant  Place                        Change                  Answer                                  Result
+=====  ======  ===========================  ======================  ======================================  ==================
+top    106     ``npml_control``, line 271   ``core_in_reset``       assertion in                            passes in every
+                                            inverted in the load    ``npml_control_hold_checks``: the held  run, fails in
+                                            of a waiting write      registers change only in control        ``clock_stop`` on
+                                                                    reset, with no transfer pending, or     the copy
+                                                                    once the core reset is seen
+=====  ======  ===========================  ======================  ======================================  ==================
+
+``make bench-checks`` passed at 8 engines (05:19 to 05:40) and at 12 (05:40
+to 06:02) with the check, all 12 runs and all 9 bad inputs, while the
+sign-off ran beside it. The mutant is survivor
+106 in the draw at 8 engines and 108 at 12, where the draws keep 26 of 30 and
+take 18 and 17 of 20 (19 and 18 before).
