@@ -257,8 +257,15 @@ H4 on the flow's extraction, and CI with all four flows have run (runs
 ``route-12e``, ``route-12e-span`` and ``signoff-12e``). A run of all four
 levels takes longer than a session, so the release commit is run one
 configuration at a time with ``make signoff ENGINES=N``, and ``make signoff``
-without an engine count still rebuilds all four. The 8-engine run has passed
-(``release-1.2``), and the 12-engine run of H2 has not run yet.
+without an engine count still rebuilds all four. The 8-engine run of the first
+candidate passed (``release-1.2``), but that commit loses a configuration
+write that a core reset ends while it waits, so the release runs of H2 at both
+configurations, at a commit with the mend, have not run yet. All four levels
+gave SIGNOFF PASS with the mend in the working checkout (``signoff-6``). Flat
+timing of H4 on the derivative's sign-off parasitics then read 618.6 ps of
+insertion and 62.2 ps of skew at SS, but 31.7 ps of local skew between
+``u_tile7`` and its macros against 30 ps, which stays open in
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1

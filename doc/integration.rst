@@ -53,7 +53,7 @@ Blockage in the abstract        M1 to M9 over the whole outline
 ==============================  ==================================================
 
 No chip wire may cross the block, since its abstract blocks all metals
-(run ``route-lane-4``, read back in run ``signoff-5``).
+(run ``signoff-6``).
 
 Pins
 ----
@@ -100,19 +100,19 @@ gives its insertion as clock tree path arcs. Inside both levels the
 registers that keep their value between loads are clocked through register
 clock gates, which stand among their flops as leaf drivers of the tree. Flat
 timing of both levels on sign-off parasitics gives these figures for ``clk``
-(run ``signoff-5``). Each sink counts at the mean of its early and late
+(run ``signoff-6``). Each sink counts at the mean of its early and late
 arrival, and the largest insertion is a late arrival.
 
 ===============================  ==============  ==============  =====
 Figure (ps)                      SS              FF              Limit
 ===============================  ==============  ==============  =====
-Earliest sink                    517.3           371.0
-Tile registers, mean per tile    532.1 to 555.7  387.5 to 404.7
-Latest sink                      562.7           411.3
-Largest insertion                600.9           439.2           650
-Skew over 85,644 sinks           45.4            40.3            120
-Local skew, tile to neighbour    14.6            13.0            30
-Local skew, tile to its macros   16.3            18.5            30
+Earliest sink                    523.9           377.5
+Tile registers, mean per tile    538.8 to 545.3  391.4 to 396.6
+Latest sink                      560.1           405.2
+Largest insertion                597.1           431.2           650
+Skew over 85,644 sinks           36.2            27.7            120
+Local skew, tile to neighbour    5.5             2.7             30
+Local skew, tile to its macros   18.1            15.2            30
 ===============================  ==============  ==============  =====
 
 The chip's tree must deliver ``clk`` to the FFE's launching and the PCS's
@@ -144,29 +144,29 @@ APB outputs                        pclk   5,000     0         output delay
 In mode ``shift`` every port has 3,000 ps either way at 10 ns.
 
 Seen from the pins, the timing model gives these figures, with 20 ps input
-slew, 5 fF load and the 5% derate of cell and net delays (run ``signoff-5``).
+slew, 5 fF load and the 5% derate of cell and net delays (run ``signoff-6``).
 A setup time below zero allows data after the edge at the pin. Each figure is
 the binding one of its group.
 
 ==================  ========================  ========  ========
 Ports               Figure                    SS (ps)   FF (ps)
 ==================  ========================  ========  ========
-``in_sample``       setup time                -165.4    -197.4
-                    hold time                 376.2     310.3
-``in_valid``        setup time                -206.7    -217.9
-                    hold time                 348.5     291.0
-``out_decision``    clock to output, late     851.7     535.8
-                    clock to output, early    685.2     443.0
-``out_valid``       clock to output, late     809.7     518.1
-                    clock to output, early    704.3     453.7
-APB inputs          setup time                563.8     216.0
-                    hold time                 162.2     138.1
-APB outputs         clock to output, late     664.0     379.7
-                    clock to output, early    393.8     244.2
+``in_sample``       setup time                -154.9    -202.5
+                    hold time                 343.1     299.9
+``in_valid``        setup time                -181.1    -213.5
+                    hold time                 330.4     292.2
+``out_decision``    clock to output, late     879.8     553.5
+                    clock to output, early    699.9     457.3
+``out_valid``       clock to output, late     867.5     559.2
+                    clock to output, early    758.8     489.5
+APB inputs          setup time                555.1     209.0
+                    hold time                 179.4     151.3
+APB outputs         clock to output, late     703.2     405.9
+                    clock to output, early    436.2     269.3
 ==================  ========================  ========  ========
 
 Each of these, and the figure of every single port, agrees with flat timing
-of the block within 0.5 ps at both corners.
+of the block within 0.9 ps at both corners.
 
 Note that the model's setup and hold arcs already hold the block's 5%
 derate, while its clock-to-output arcs are underated delays. Time the model
@@ -213,13 +213,13 @@ Level                         Power (mW)  Current a rail  Share  Static drop
                                           at 0.63 V (mA)
 ============================  ==========  ==============  =====  ================================
 Tile (each of 8)              37.2        59              0.5%   0.297% VDD, 0.265% VSS
-Top, with the eight tiles     411.4       653             2.5%   0.971% VDD, 1.032% VSS
+Top, with the eight tiles     412.3       654             2.5%   0.896% VDD, 1.032% VSS
 and the 32 macros
 ============================  ==========  ==============  =====  ================================
 
 Power and drop come from sign-off's workload at 0.903 ns (run
-``signoff-5``). The eight tiles draw 297.4 mW of the 411.4 mW, and the top's
-cells and macros the rest. Each macro counts with at least 2.547 mW. The macro figures rest on the
+``signoff-6``). The eight tiles draw 297.4 mW of the 412.3 mW, and the top's
+cells and macros the rest. Each macro counts with at least 2.551 mW. The macro figures rest on the
 macro's typical-only Liberty and are estimates. Sign-off solves the drop at
 the 0.7 V of the typical corner and states it as a share of 0.7 V.
 
@@ -227,8 +227,8 @@ The top's grid has M7 pairs of 0.544 um at a 10.8 um pitch, M8 straps of
 2.0 um at an 8.64 um pitch over the tiles' M6 supply pins (17 a rail in each
 tile), and M9 straps of 1.784 um at a 5.568 um pitch, with a VDD strap over
 the middle of each tile. The chip's bumps land on the M9 straps. The top's
-sign-off feeds the grid from the bump pattern below, written from the DEF of
-run ``route-lane-4``, so a chip that feeds the block in another pattern must
+sign-off feeds the grid from the bump pattern below, which ``make checks``
+matched against the final DEF of run ``signoff-6``, so a chip that feeds the block in another pattern must
 repeat the top's drop analysis.
 
 ==========================  =================================================
@@ -248,7 +248,7 @@ The list of bumps is ``[power]`` in ``signoff/npml_lane.toml``, where each pad
 is given as nine points. ``scripts/bumps.py`` writes it from the top's final
 DEF, and ``make checks`` fails when the list and the DEF differ. The
 abstract's VDD and VSS pins hold the rails and straps on M1, M2 and M6 to M9,
-the M9 straps included (run ``signoff-5``).
+the M9 straps included (run ``signoff-6``).
 
 Scan
 ----
@@ -264,29 +264,29 @@ whole chain inverts.
 Chain    Clock    Flops      Of which in     Length   Inverts
                   at top     tiles
 =======  =======  =========  ==============  =======  ========
-0        clk      1,219      9,472           10,691   yes
+0        clk      1,220      9,472           10,692   no
 1        clk      1,224      9,472           10,696   no
-2        clk      1,222      9,472           10,694   no
-3        clk      1,225      9,472           10,697   yes
-4        clk      1,224      9,472           10,696   no
-5        clk      1,222      9,472           10,694   no
-6        clk      1,224      9,472           10,696   no
+2        clk      1,221      9,472           10,693   yes
+3        clk      1,228      9,472           10,700   no
+4        clk      1,222      9,472           10,694   no
+5        clk      1,223      9,472           10,695   yes
+6        clk      1,222      9,472           10,694   no
 7        clk      1,228      9,480           10,708   no
 8        pclk     42         0               42       no
 =======  =======  =========  ==============  =======  ========
 
 The figures are those that ``scripts/scan_chains.py`` traces in the routed
-netlists of run ``signoff-5``, where ``make scan-shift`` passed through all
+netlists of run ``signoff-6``, where ``make scan-shift`` passed through all
 nine chains, every gated flop shifting through its gate's test enable.
 
 Views
 -----
 
-The views in the table come from ``make views`` at commit b7cd371 (release
-1.1), which the release run builds. ``make views-check`` reads each view back
-once in the tool that takes it and compares the top's timing model with flat
-timing. It last ran on the layouts of runs ``route-tile-3`` and
-``route-lane-4``, built again from a clean checkout in run ``signoff-5``.
+The views in the table come from ``make views`` at commit e6a0014, on the
+layouts of run ``signoff-6``, and a release run builds them again from its
+release commit. ``make views-check`` reads each view back once in the tool
+that takes it and compares the top's timing model with flat timing. It last
+ran on the layouts of run ``signoff-6``.
 
 =========  =========================================  ======================================
 View       File under ``build/``                      Content
@@ -335,50 +335,51 @@ West pins                       396 on M4 at 10 tracks, ``clk`` at y = 199.788 u
 East pins                       190 on M4 at 21 tracks
 ==============================  ==================================================
 
-Flat timing of both levels on the flow's own extraction gives these figures
-for ``clk`` (run ``route-12e-span``). Each sink counts at the mean of its
-early and late arrival, and the largest insertion is a late arrival. The
-release's figures above come from the sign-off extraction, which read
-18.4 ps more insertion on the same 8-engine layouts.
+Flat timing of both levels on sign-off parasitics gives these figures for
+``clk`` (run ``signoff-6``). Each sink counts at the mean of its early and
+late arrival, and the largest insertion is a late arrival. The local skew
+between ``u_tile7`` and its macros misses its limit at SS and is listed in
+``signoff/pending``. Every path between tiles and between a tile and its
+macros meets setup and hold at both corners.
 
 ===============================  ==============  ==============  =====
 Figure (ps)                      SS              FF              Limit
 ===============================  ==============  ==============  =====
-Earliest sink                    496.8           337.3
-Tile registers, mean per tile    515.0 to 521.4  353.3 to 358.8
-Latest sink                      539.3           365.5
-Largest insertion                573.7           389.0           650
-Skew over 107,276 sinks          42.5            28.2            120
-Local skew, tile to neighbour    5.8             3.4             30
-Local skew, tile to its macros   19.9            20.5            30
+Earliest sink                    520.3           380.0
+Tile registers, mean per tile    551.0 to 565.3  407.1 to 418.2
+Latest sink                      582.5           425.0
+Largest insertion                618.6           453.6           650
+Skew over 107,276 sinks          62.2            45.0            120
+Local skew, tile to neighbour    8.8             6.2             30
+Local skew, tile to its macros   31.7            28.1            30
 ===============================  ==============  ==============  =====
 
 The timing model gives these figures from the pins, with 20 ps input slew, 5
 fF load and the 5% derate of cell and net delays (``make npml12-views-check``
-on the layouts of run ``route-12e``). Each agrees with flat timing of the
+on the layouts of run ``signoff-6``). Each agrees with flat timing of the
 block within 0.8 ps at every port.
 
 ==================  ========================  ========  ========
 Ports               Figure                    SS (ps)   FF (ps)
 ==================  ========================  ========  ========
-``in_sample``       setup time                -111.6    -154.3
-                    hold time                 319.4     262.2
-``in_valid``        setup time                -146.3    -169.7
-                    hold time                 284.5     243.0
-``out_decision``    clock to output, late     882.1     533.3
-                    clock to output, early    690.2     425.3
-``out_valid``       clock to output, late     880.9     524.3
-                    clock to output, early    766.0     463.7
-APB inputs          setup time                681.7     279.0
-                    hold time                 148.5     125.6
-APB outputs         clock to output, late     683.5     387.7
-                    clock to output, early    404.8     245.5
+``in_sample``       setup time                -126.1    -168.7
+                    hold time                 347.3     282.4
+``in_valid``        setup time                -174.8    -187.6
+                    hold time                 309.0     263.2
+``out_decision``    clock to output, late     860.1     523.6
+                    clock to output, early    633.4     402.1
+``out_valid``       clock to output, late     809.9     498.9
+                    clock to output, early    705.2     439.5
+APB inputs          setup time                682.0     277.3
+                    hold time                 160.8     129.6
+APB outputs         clock to output, late     627.1     360.6
+                    clock to output, early    409.8     247.0
 ==================  ========================  ========  ========
 
 A 12-engine tile draws 52.5 mW at the workload, 83 mA a rail at 0.63 V, with
-a static drop of 0.265% inside it, and the lane draws 572.0 mW, 908 mA a
-rail, with a drop of 1.06% on VDD and 1.32% on VSS against the top's share
-of 2.5% (run ``signoff-12e``). Each macro counts with at least 3.035 mW. These
+a static drop of 0.265% inside it, and the lane draws 572.5 mW, 909 mA a
+rail, with a drop of 1.24% on VDD and 1.32% on VSS against the top's share
+of 2.5% (run ``signoff-6``). Each macro counts with at least 3.035 mW. These
 are estimates for the same reason as above.
 
 The top's grid has the released set's layers and widths, with M9 straps of
@@ -389,20 +390,20 @@ It is ``[power]`` in ``signoff/npml12_lane.toml``, written by ``make
 npml12-bumps`` from the derivative's final DEF.
 
 The scan chains keep their order and clocks. ``make npml12-scan-shift``
-traced and shifted all nine in the routed netlists of run ``route-12e``.
+traced and shifted all nine in the routed netlists of run ``signoff-6``.
 
 =======  =======  =========  ==============  =======  ========
 Chain    Clock    Flops      Of which in     Length   Inverts
                   at top     tiles
 =======  =======  =========  ==============  =======  ========
 0        clk      1,181      12,216          13,397   yes
-1        clk      1,184      12,216          13,400   no
-2        clk      1,184      12,216          13,400   no
-3        clk      1,187      12,216          13,403   yes
+1        clk      1,186      12,216          13,402   no
+2        clk      1,183      12,216          13,399   yes
+3        clk      1,186      12,216          13,402   no
 4        clk      1,182      12,216          13,398   no
-5        clk      1,185      12,216          13,401   yes
+5        clk      1,186      12,216          13,402   no
 6        clk      1,183      12,216          13,399   yes
-7        clk      1,190      12,216          13,406   no
+7        clk      1,189      12,216          13,405   yes
 8        pclk     42         0               42       no
 =======  =======  =========  ==============  =======  ========
 
@@ -419,14 +420,16 @@ in their first line, and the SDC views of both levels in their header
 comments for the macro budgets and derates. The macros' power is an estimate
 for the same reason.
 
-``signoff/pending`` is empty. The release run of release 1.1 (runs
-``signoff-5`` and ``release-1.1``) gave SIGNOFF PASS at both levels, and flat
-timing passed at SS and FF in both modes. The tightest margins are the hold
-slack of 4.6 ps at FF between two tap return stages of the top, and the
-tile's own hold slack of 5.7 ps at FF.
+In run ``signoff-6`` (commit e6a0014, in the working checkout) the sign-off
+command gave SIGNOFF PASS at both levels of both configurations. At 8
+engines flat timing passed at SS and FF in both modes, and every other check
+of the project passed. The tightest margins are the tile's own hold slack of
+5.7 ps at FF, and the top's hold buffers at 6.32% of its cell area against
+7%. At 12 engines flat timing misses the local skew to the macros of
+``u_tile7``, which ``signoff/pending`` lists. No release run has been made at
+a commit that holds the mend of the control block.
 
-Release 1.2's run at 8 engines (commit b848793, ``make signoff ENGINES=8
-RELEASE=1``) rebuilt the same netlists, DEFs and views byte for byte, and GDS
-with the same layout, and gave SIGNOFF PASS with
-the release bars at both levels, with the figures above. The 8-engine views of
-release 1.2 are therefore those of release 1.1.
+Releases 1.0 and 1.1, and release 1.2's first candidate b848793, lose a
+configuration write that waits behind a pending transfer when a core reset
+ends it. Their views carry the fault, and their top-level netlists and
+layouts differ from those above.

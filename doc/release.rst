@@ -3,22 +3,30 @@ Release 1.2, in preparation
 
 Release 1.2 adds the 12-engine derivative, which meets the PCS's latency
 budget (152 cycles against 196), beside the 8-engine configuration of release
-1.1, from one RTL and one checkout. Its release commit is b848793. It is not
-released yet: of the two release runs described below, only the one at 8
-engines has been made. It gave SIGNOFF PASS with the release bars at
-``npml_tile`` (28 checks) and ``npml_lane`` (30 checks, the power goal of 415
-mW met at 411.39 mW), every figure within the record check's tolerance of
-release 1.1's, and every own check passed. Its netlists, DEFs and views equal
-release 1.1's byte for byte, and its GDS holds the same layout
-(``runs/release-1.2.rst``). The run at 12 engines, at the same commit, is
-still to come. The README gives the state of each level and the runs that it
-rests on.
+1.1, from one RTL and one checkout. It also mends the control block. In
+releases 1.0 and 1.1, a configuration write that waited behind a pending
+transfer and was then ended by a core reset lost its data, although the
+interface document's access rules say that it stays held and is sent when
+the core reset ends.
+
+Release 1.2 is not released yet. Its first candidate, commit b848793, carries
+the fault. Its release run at 8 engines passed (``runs/release-1.2.rst``) but
+is superseded, and the run at 12 engines was not made at it. With the mend,
+both tops were laid out again, and the sign-off command gave SIGNOFF PASS at
+all four levels (run ``signoff-6``, commit e6a0014, in the working
+checkout). Every own check passed at 8 engines. At 12 engines flat timing
+misses the local skew between ``u_tile7`` and its macros (31.7 ps against 30
+ps), which ``signoff/pending`` lists, so the derivative needs another top
+layout before its release run. The release runs at both configurations, from
+a clean clone of a commit with the mend, are still to come. The README
+gives the state of each level and the runs that it rests on.
 
 ========================  ===============================================================
 Item                      Change against 1.1
 ========================  ===============================================================
 RTL                       the engine count comes from the define ``NPML_ENGINES`` of the
-                          build (8 without it); no other change
+                          build (8 without it); the held configuration takes a waiting
+                          write's data when a core reset ends the write
 Configurations            ``make ENGINES=12`` or ``make npml12-TARGET`` builds the
                           derivative in ``build/npml12``, signed off as
                           ``npml12_tile`` and ``npml12_lane``; ``make signoff`` rebuilds
@@ -28,7 +36,8 @@ Configurations            ``make ENGINES=12`` or ``make npml12-TARGET`` builds t
 Flow                      the derivative's tile outline (108.0 x 159.84 um) and strip
                           (1,010.448 x 203.04 um), its tile clock pin at 0.70 of the
                           width, and its spine on 0.16 um wires with repeaters 200 um
-                          apart; the 8-engine layouts are rebuilt byte for byte
+                          apart; the 8-engine tile is unchanged, and the 8-engine top is
+                          placed and routed anew with the mend
 Checks                    the gating check, the floorplan check and the bump check
                           judge one configuration and are seen to fail on the other's;
                           flat timing splits the insertion by segment; the top's hold
@@ -36,9 +45,11 @@ Checks                    the gating check, the floorplan check and the bump che
 Sign-off                  the derivative's configurations with their locked limits, its
                           own allow list of constant read bits and its bump pattern
 Bench checks              unit checks of the whitening, the window writer and the
-                          engine's done output, bound in ``make bench-checks``, for the
-                          derivative's mutant survivors
-Testbench                 unchanged, locked
+                          engine's done output for the derivative's mutant survivors,
+                          and of the held configuration for the mend's survivor, bound
+                          in ``make bench-checks``
+Testbench                 locked; ``clock_stop`` has a case of a write that waits behind
+                          the reset configuration and is ended by a core reset
 ========================  ===============================================================
 
 Running a release
@@ -144,6 +155,9 @@ Open items
 - The top's control mutant 91 is answered by a bound bench check on the
   bench's traces, not by a proof, and the unit proof of release 1.0 for the
   traceback's ``map_engine`` mutant no longer runs on the gated unit.
+- A configuration write that waits behind a pending transfer and is ended by
+  a core reset loses its data, against the interface document's access
+  rules. Release 1.2 mends it.
 
 Release 1.0
 ===========
@@ -208,3 +222,6 @@ Open items
   engines, the smallest supported count.
 - The DRC of each level ran on the windows that the sign-off command draws,
   not on the whole die.
+- A configuration write that waits behind a pending transfer and is ended by
+  a core reset loses its data, against the interface document's access
+  rules. Release 1.2 mends it.
