@@ -22,14 +22,12 @@ data, as the interface document's access rules require. In run `signoff-6`
 were laid out again from an empty build folder, and the sign-off command gave
 SIGNOFF PASS at `npml_tile`, `npml_lane`, `npml12_tile` and `npml12_lane`
 (the 8-engine lane's power goal of 415 mW met at 412.3 mW, the derivative's
-latency goal of 196 cycles met at 152). Every own check passed at 8 engines,
-so that configuration meets every target, though not yet in one `make
-signoff` run from a clean clone. At 12 engines flat timing fails on one
-figure, the local skew of 31.7 ps between
-`u_tile7` and its macros against 30 ps, so the derivative is **not signed
-off**. The miss is listed in `signoff/pending`. The levels ran one at a time,
-not as one `make signoff` from a clean clone, and no release run has been
-made at a commit with the mend.
+latency goal of 196 cycles met at 152). Every own check passed at 8 engines.
+At 12 engines flat timing fails on one figure, the local skew of 31.7 ps
+between `u_tile7` and its macros against 30 ps, so the derivative is **not
+signed off**, and the miss is listed in `signoff/pending`. The levels ran one
+at a time, not as one `make signoff` from a clean clone, and no release run
+has been made at a commit with the mend.
 
 Release 1.1, the 8-engine lane at commit b7cd371, was signed off in runs
 `signoff-5` and `release-1.1`. It carries the lost configuration write, as do
