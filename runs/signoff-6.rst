@@ -197,9 +197,33 @@ layout (``route-12e-span``) the worst was 19.9 ps at SS. The tap of position
 control unit), whose register gates and copies the flow's separate stage
 evens out (``flow/lane_tree_even.tcl``), and the macro gates of that position
 again lead their tile. The miss is listed in
-``signoff/pending`` as ``npml12_flat_timing``. A layout that holds position
-7's macro gates to its tile, and the derivative top's sign-off again, are the
-next work. No layout change was tried in this run.
+``signoff/pending`` as ``npml12_flat_timing``.
+
+The evening stage did nothing on this layout. Its one round brought the
+estimated skew from 70.9 to 56.1 ps but left hold at -1.8 ps, so the tool
+undid it, while at 8 engines both rounds were kept::
+
+   [INFO CTS-0905] Round 1 undone: skew of clk 56.1 ps, slew 50.7 ps, setup slack 13.6 ps, hold slack -1.8 ps, 0 pins over a limit.
+   [WARNING CTS-0929] The skew of clk is 70.9 ps (70.9 before), over -max_skew.
+
+A trial from the same placement, outside the build folder and not
+committed, set the skew limit of the top's tree builder and of the evening
+stage to 10 ps instead of 20 ps, at 8 threads instead of 4. Two evening
+rounds were kept (skew 71.2 to 58.3 ps, hold +7.2 ps), the top routed with no
+router marker, and flat timing on the flow's extraction passed at SS and FF:
+
+================================  ==================  ==================
+Figure, flow's extraction (ps)    This run            Trial, 10 ps limit
+================================  ==================  ==================
+Local skew, tile to its macros    31.4 SS, 27.2 FF    16.7 SS, 11.0 FF
+Skew, whole domain                59.4 SS, 42.0 FF    42.1 SS, 26.4 FF
+Largest insertion, SS             571.9               571.2
+Flow's setup and hold, final      +81.8, +12.3        +50.6, +8.9
+================================  ==================  ==================
+
+Making that change in the flow, with new layouts of the tops and the
+sign-off again, is the next work. Both configurations' tops share the
+setting, so the 8-engine top would be rebuilt too.
 
 Own checks
 ----------

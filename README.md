@@ -91,11 +91,12 @@ passed at 8 engines in run `signoff-6`.
 Open, or not shown:
 - At 12 engines flat timing on the sign-off parasitics fails on the local
   skew between `u_tile7` and its macros, 31.7 ps at SS against 30 ps (28.1
-  ps at FF). The new top's tree leaves position 7's macro gates ahead of
-  their tile, as the flow's extraction also shows (31.4 ps). Every flat path
-  meets setup and hold. It is listed in `signoff/pending`, and a layout that
-  holds those gates to the tile, with the derivative top's sign-off again,
-  is the next work.
+  ps at FF). The flow's tree-evening stage undid its only round on this
+  layout, which left position 7's macro gates ahead of their tile, as the
+  flow's extraction also shows (31.4 ps). Every flat path meets setup and
+  hold. It is listed in `signoff/pending`. A trial with a 10 ps skew limit
+  for the top's trees read 16.7 ps on the flow's extraction; that change,
+  new top layouts and the sign-off again are the next work.
 - No release run has been made at a commit with the mend, at either
   configuration. `signoff-6` ran the levels one at a time in the working
   checkout of e6a0014, from an empty build folder.
