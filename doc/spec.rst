@@ -472,7 +472,9 @@ word.
 The adaptation takes the decisions of slot s from the output register, and
 its tap set carries the update exactly 12 cycles after those decisions leave.
 The eight tap return stages take the remaining 8 cycles. A change of alpha
-in the core reaches the tap set 3 cycles later.
+in the core reaches the tap set 3 cycles later. An update reads alpha first,
+FREEZE a cycle later and STEP six cycles after that, so a configuration that
+the core takes during an update applies to its later reads only.
 
 After a core reset, p1 and p2 are zero. The adaptation sends its first tap set
 once the configuration has crossed from the control block, and the feeder
