@@ -204,7 +204,10 @@ set_net_routing -layers $spine_layers [lmap net $spine_nets { $net getName }]
 set clock_wire_layer M5
 set_wire_rc -clock -layer $clock_wire_layer
 set control_net [[$block findBTerm pclk] getNet]
-set tree_skew 20
+
+# The top's limit is half the tile's. Trees built that even leave the evening step rounds
+# that it can keep without a hold loss, so the macro gates of every tap stay with their tile.
+set tree_skew 10
 set tree_options {}
 if {[info exists ::env(ROUTE_HOOKS)]} {
   source $::env(ROUTE_HOOKS)

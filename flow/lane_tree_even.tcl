@@ -16,7 +16,7 @@ estimate_parasitics -placement
 # The taps that also clock the east end's register gates, and their copies, leave their macro
 # gates up to 45 ps ahead of their tile, against the 30 ps local budget. The trees are evened out
 # once more on the repaired timing, in a session of their own, and hold is repaired again.
-set tree_skew 20
+set tree_skew 10
 if {[info exists ::env(ROUTE_HOOKS)]} {
   source $::env(ROUTE_HOOKS)
 }
