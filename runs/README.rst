@@ -86,6 +86,8 @@ signoff-6       tile   e6a0014             sign-off   +14.0     0    +5.7   0   
 signoff-6       lane   e6a0014             sign-off   +86.3     0    +13.1  0         0      156,369, 74%          46,449
 signoff-6-12e   tile   e6a0014             sign-off   +4.3      0    +12.3  0         0      11,786, 69%           82,657
 signoff-6-12e   lane   e6a0014             sign-off   +92.1     0    +12.5  0         0      205,161, 75%          46,209
+signoff-7       lane   a77053f             sign-off   +72.2     0    +12.4  0         0      156,369, 74%          46,062
+signoff-7-12e   lane   a77053f             sign-off   +58.6     0    +13.4  0         0      205,161, 75%          46,109
 ==============  =====  ==================  =========  ========  ===  =====  ========  =====  ====================  ======
 
 The first 8-engine synthesis of the top stopped on the feeder and was run
@@ -149,16 +151,22 @@ cells of the top leave out its tiles and macros. The records:
   and process at 4 jobs, and the estimate of its release run.
 - ``release-1.2.rst``: the release runs of release 1.2 at commit b848793,
   ``make signoff ENGINES=8 RELEASE=1`` so far.
+- ``signoff-6.rst``: both tops laid out again with the control block's held
+  configuration loaded when a core reset ends a waiting write, SIGNOFF PASS at
+  all four levels, and the 12-engine top's local skew miss at ``u_tile7``.
+- ``signoff-7.rst``: both tops laid out again with their clock trees built to
+  10 ps, SIGNOFF PASS at both tops, and every own check passed at both
+  configurations.
 
-``npml_tile_placed.png``, ``npml_lane_placed.png``, ``npml_tile_routed.png``
-and ``npml_lane_routed.png`` show release 1.1's placed and routed levels as
-this session's build of them at 8 engines gives them (``make pictures``),
-byte-equal to the layouts of ``route-tile-3`` and ``route-lane-4`` that
-``signoff-4`` and ``signoff-5`` signed off. The routed top is drawn without
-its M8 and M9 mesh. ``npml12_tile_placed.png``, ``npml12_lane_placed.png``,
-``npml12_tile_routed.png`` and ``npml12_lane_routed.png`` show the
-derivative's levels of ``route-12e`` (``make npml12-pictures``). ``npml_lane_drop_VDD.png``
-and ``npml_lane_drop_VSS.png`` map the top's static drop in ``signoff-4``.
+``npml_tile_placed.png``, ``npml_tile_routed.png`` and ``npml_lane_placed.png``
+show the 8-engine levels, and ``npml12_tile_placed.png``,
+``npml12_tile_routed.png`` and ``npml12_lane_placed.png`` the derivative's,
+as ``make pictures`` and ``make npml12-pictures`` draw them from the build of
+``signoff-6`` (the tiles and placements that ``signoff-7`` keeps).
+``npml_lane_routed.png`` and ``npml12_lane_routed.png`` show the routed tops
+of ``signoff-7``, drawn without their M8 and M9 mesh.
+``npml_lane_drop_VDD.png`` and ``npml_lane_drop_VSS.png`` map the 8-engine
+top's static drop in ``signoff-7`` (``make drop-maps``).
 
 The first two lane rows stopped at extraction or carried the faults that their
 record describes, so their slack is from the global routes or missing. Log

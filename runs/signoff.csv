@@ -3,19 +3,19 @@ npml12_lane,bench_decisions_per_cycle,48
 npml12_lane,bench_latency_cycles,152
 npml12_lane,bench_power_from_ns,620.361
 npml12_lane,bench_power_to_ns,4491.52
-npml12_lane,cell_area_um2,7138.5
+npml12_lane,cell_area_um2,7150.99
 npml12_lane,core_area_um2,205161
 npml12_lane,die_area_um2,205161
 npml12_lane,excepted_endpoints,184
 npml12_lane,exceptions,8
-npml12_lane,hold_slack_ns,0.012504
+npml12_lane,hold_slack_ns,0.013397
 npml12_lane,max_delays_ns,10.903
 npml12_lane,period_ns,0.903
-npml12_lane,power_mw,572.47
-npml12_lane,setup_slack_ns,0.092126
+npml12_lane,power_mw,572.863
+npml12_lane,setup_slack_ns,0.058608
 npml12_lane,synth_cells,26200
 npml12_lane,timed_endpoints,54232
-npml12_lane,wire_length_um,645837
+npml12_lane,wire_length_um,660075
 npml12_tile,bench_decisions_per_cycle,48
 npml12_tile,bench_latency_cycles,152
 npml12_tile,bench_power_from_ns,620.361
@@ -36,19 +36,19 @@ npml_lane,bench_decisions_per_cycle,48
 npml_lane,bench_latency_cycles,248
 npml_lane,bench_power_from_ns,793.737
 npml_lane,bench_power_to_ns,6210.83
-npml_lane,cell_area_um2,7221.91
+npml_lane,cell_area_um2,7156.61
 npml_lane,core_area_um2,156369
 npml_lane,die_area_um2,156369
 npml_lane,excepted_endpoints,184
 npml_lane,exceptions,8
-npml_lane,hold_slack_ns,0.01307
+npml_lane,hold_slack_ns,0.012375
 npml_lane,max_delays_ns,10.903
 npml_lane,period_ns,0.903
-npml_lane,power_mw,412.262
-npml_lane,setup_slack_ns,0.086346
+npml_lane,power_mw,412.036
+npml_lane,setup_slack_ns,0.07218
 npml_lane,synth_cells,26658
 npml_lane,timed_endpoints,55326
-npml_lane,wire_length_um,626915
+npml_lane,wire_length_um,616364
 npml_tile,bench_decisions_per_cycle,48
 npml_tile,bench_latency_cycles,248
 npml_tile,bench_power_from_ns,793.737
