@@ -261,11 +261,10 @@ without an engine count still rebuilds all four. The 8-engine run of the first
 candidate passed (``release-1.2``), but that commit loses a configuration
 write that a core reset ends while it waits, so the release runs of H2 at both
 configurations, at a commit with the mend, have not run yet. All four levels
-gave SIGNOFF PASS with the mend in the working checkout (``signoff-6``). Flat
-timing of H4 on the derivative's sign-off parasitics then read 618.6 ps of
-insertion and 62.2 ps of skew at SS, but 31.7 ps of local skew between
-``u_tile7`` and its macros against 30 ps, which stays open in
-``signoff/pending``.
+gave SIGNOFF PASS with the mend in the working checkout (``signoff-6``), and
+both tops again with their clock trees built to 10 ps (``signoff-7``). Flat
+timing of H4 on the derivative's sign-off parasitics then read 619.0 ps of
+insertion, 44.1 ps of skew and at most 18.0 ps of local skew at SS.
 
 .. list-table::
    :header-rows: 1

@@ -406,11 +406,11 @@ feeds at the tile's middle. In release 1.0 they were a clock tap buffer in
 the band and the supply of ``u_tile5``. Both leave more than half of the
 top's share. An earlier partial run (``signoff-lane-2``) found no tile's
 current and read 0.906% and 0.832% over the band and the ends alone. The
-top laid out again with the control mend (``signoff-6``) reads 0.896%
-(6.27 mV, at a clock tap buffer of the band) on VDD and 1.032% (7.23 mV, at
-``u_tile3``) on VSS. The drop maps ``runs/npml_lane_drop_VDD.png`` and
+current top (``signoff-7``) reads 1.043% (7.30 mV, at a clock buffer of the
+band under tap 1) on VDD and 1.032% (7.23 mV, at ``u_tile3``) on VSS. The
+drop maps ``runs/npml_lane_drop_VDD.png`` and
 ``runs/npml_lane_drop_VSS.png`` (``make drop-maps``) are those of
-``signoff-6``. No map of ``signoff-1`` exists, since its voltage files were
+``signoff-7``. No map of ``signoff-1`` exists, since its voltage files were
 not kept.
 
 12-engine derivative

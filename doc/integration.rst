@@ -53,7 +53,7 @@ Blockage in the abstract        M1 to M9 over the whole outline
 ==============================  ==================================================
 
 No chip wire may cross the block, since its abstract blocks all metals
-(run ``signoff-6``).
+(run ``signoff-7``).
 
 Pins
 ----
@@ -100,19 +100,19 @@ gives its insertion as clock tree path arcs. Inside both levels the
 registers that keep their value between loads are clocked through register
 clock gates, which stand among their flops as leaf drivers of the tree. Flat
 timing of both levels on sign-off parasitics gives these figures for ``clk``
-(run ``signoff-6``). Each sink counts at the mean of its early and late
+(run ``signoff-7``). Each sink counts at the mean of its early and late
 arrival, and the largest insertion is a late arrival.
 
 ===============================  ==============  ==============  =====
 Figure (ps)                      SS              FF              Limit
 ===============================  ==============  ==============  =====
-Earliest sink                    523.9           377.5
-Tile registers, mean per tile    538.8 to 545.3  391.4 to 396.6
-Latest sink                      560.1           405.2
-Largest insertion                597.1           431.2           650
-Skew over 85,644 sinks           36.2            27.7            120
-Local skew, tile to neighbour    5.5             2.7             30
-Local skew, tile to its macros   18.1            15.2            30
+Earliest sink                    521.1           376.4
+Tile registers, mean per tile    535.9 to 545.5  388.9 to 395.8
+Latest sink                      556.1           402.3
+Largest insertion                592.0           429.8           650
+Skew over 85,644 sinks           35.1            26.0            120
+Local skew, tile to neighbour    6.7             4.6             30
+Local skew, tile to its macros   16.1            15.3            30
 ===============================  ==============  ==============  =====
 
 The chip's tree must deliver ``clk`` to the FFE's launching and the PCS's
@@ -144,25 +144,25 @@ APB outputs                        pclk   5,000     0         output delay
 In mode ``shift`` every port has 3,000 ps either way at 10 ns.
 
 Seen from the pins, the timing model gives these figures, with 20 ps input
-slew, 5 fF load and the 5% derate of cell and net delays (run ``signoff-6``).
+slew, 5 fF load and the 5% derate of cell and net delays (run ``signoff-7``).
 A setup time below zero allows data after the edge at the pin. Each figure is
 the binding one of its group.
 
 ==================  ========================  ========  ========
 Ports               Figure                    SS (ps)   FF (ps)
 ==================  ========================  ========  ========
-``in_sample``       setup time                -154.9    -202.5
-                    hold time                 343.1     299.9
-``in_valid``        setup time                -181.1    -213.5
-                    hold time                 330.4     292.2
-``out_decision``    clock to output, late     879.8     553.5
-                    clock to output, early    699.9     457.3
-``out_valid``       clock to output, late     867.5     559.2
-                    clock to output, early    758.8     489.5
-APB inputs          setup time                555.1     209.0
-                    hold time                 179.4     151.3
-APB outputs         clock to output, late     703.2     405.9
-                    clock to output, early    436.2     269.3
+``in_sample``       setup time                -205.8    -221.7
+                    hold time                 369.9     311.4
+``in_valid``        setup time                -229.2    -229.9
+                    hold time                 361.4     304.3
+``out_decision``    clock to output, late     865.1     545.5
+                    clock to output, early    696.1     449.7
+``out_valid``       clock to output, late     796.0     519.6
+                    clock to output, early    694.0     455.7
+APB inputs          setup time                548.4     202.9
+                    hold time                 180.0     154.1
+APB outputs         clock to output, late     707.8     411.8
+                    clock to output, early    439.8     274.3
 ==================  ========================  ========  ========
 
 Each of these, and the figure of every single port, agrees with flat timing
@@ -213,12 +213,12 @@ Level                         Power (mW)  Current a rail  Share  Static drop
                                           at 0.63 V (mA)
 ============================  ==========  ==============  =====  ================================
 Tile (each of 8)              37.2        59              0.5%   0.297% VDD, 0.265% VSS
-Top, with the eight tiles     412.3       654             2.5%   0.896% VDD, 1.032% VSS
+Top, with the eight tiles     412.0       654             2.5%   1.043% VDD, 1.032% VSS
 and the 32 macros
 ============================  ==========  ==============  =====  ================================
 
 Power and drop come from sign-off's workload at 0.903 ns (run
-``signoff-6``). The eight tiles draw 297.4 mW of the 412.3 mW, and the top's
+``signoff-7``). The eight tiles draw 297.4 mW of the 412.0 mW, and the top's
 cells and macros the rest. Each macro counts with at least 2.551 mW. The macro figures rest on the
 macro's typical-only Liberty and are estimates. Sign-off solves the drop at
 the 0.7 V of the typical corner and states it as a share of 0.7 V.
@@ -228,7 +228,7 @@ The top's grid has M7 pairs of 0.544 um at a 10.8 um pitch, M8 straps of
 tile), and M9 straps of 1.784 um at a 5.568 um pitch, with a VDD strap over
 the middle of each tile. The chip's bumps land on the M9 straps. The top's
 sign-off feeds the grid from the bump pattern below, which ``make checks``
-matched against the final DEF of run ``signoff-6``, so a chip that feeds the block in another pattern must
+matched against the final DEF of run ``signoff-7``, so a chip that feeds the block in another pattern must
 repeat the top's drop analysis.
 
 ==========================  =================================================
@@ -248,7 +248,7 @@ The list of bumps is ``[power]`` in ``signoff/npml_lane.toml``, where each pad
 is given as nine points. ``scripts/bumps.py`` writes it from the top's final
 DEF, and ``make checks`` fails when the list and the DEF differ. The
 abstract's VDD and VSS pins hold the rails and straps on M1, M2 and M6 to M9,
-the M9 straps included (run ``signoff-6``).
+the M9 straps included (run ``signoff-7``).
 
 Scan
 ----
@@ -276,17 +276,17 @@ Chain    Clock    Flops      Of which in     Length   Inverts
 =======  =======  =========  ==============  =======  ========
 
 The figures are those that ``scripts/scan_chains.py`` traces in the routed
-netlists of run ``signoff-6``, where ``make scan-shift`` passed through all
+netlists of run ``signoff-7``, where ``make scan-shift`` passed through all
 nine chains, every gated flop shifting through its gate's test enable.
 
 Views
 -----
 
-The views in the table come from ``make views`` at commit e6a0014, on the
-layouts of run ``signoff-6``, and a release run builds them again from its
+The views in the table come from ``make views`` at commit a77053f, on the
+layouts of run ``signoff-7``, and a release run builds them again from its
 release commit. ``make views-check`` reads each view back once in the tool
 that takes it and compares the top's timing model with flat timing. It last
-ran on the layouts of run ``signoff-6``.
+ran on the layouts of run ``signoff-7``.
 
 =========  =========================================  ======================================
 View       File under ``build/``                      Content
@@ -336,50 +336,49 @@ East pins                       190 on M4 at 21 tracks
 ==============================  ==================================================
 
 Flat timing of both levels on sign-off parasitics gives these figures for
-``clk`` (run ``signoff-6``). Each sink counts at the mean of its early and
-late arrival, and the largest insertion is a late arrival. The local skew
-between ``u_tile7`` and its macros misses its limit at SS and is listed in
-``signoff/pending``. Every path between tiles and between a tile and its
-macros meets setup and hold at both corners.
+``clk`` (run ``signoff-7``). Each sink counts at the mean of its early and
+late arrival, and the largest insertion is a late arrival. Every path between
+tiles and between a tile and its macros meets setup and hold at both
+corners.
 
 ===============================  ==============  ==============  =====
 Figure (ps)                      SS              FF              Limit
 ===============================  ==============  ==============  =====
-Earliest sink                    520.3           380.0
-Tile registers, mean per tile    551.0 to 565.3  407.1 to 418.2
-Latest sink                      582.5           425.0
-Largest insertion                618.6           453.6           650
-Skew over 107,276 sinks          62.2            45.0            120
-Local skew, tile to neighbour    8.8             6.2             30
-Local skew, tile to its macros   31.7            28.1            30
+Earliest sink                    536.5           396.3
+Tile registers, mean per tile    555.2 to 564.6  409.4 to 417.7
+Latest sink                      580.7           424.5
+Largest insertion                619.0           453.0           650
+Skew over 107,276 sinks          44.1            28.2            120
+Local skew, tile to neighbour    6.4             5.0             30
+Local skew, tile to its macros   18.0            11.9            30
 ===============================  ==============  ==============  =====
 
 The timing model gives these figures from the pins, with 20 ps input slew, 5
 fF load and the 5% derate of cell and net delays (``make npml12-views-check``
-on the layouts of run ``signoff-6``). Each agrees with flat timing of the
-block within 0.8 ps at every port.
+on the layouts of run ``signoff-7``). Each agrees with flat timing of the
+block within 0.9 ps at every port.
 
 ==================  ========================  ========  ========
 Ports               Figure                    SS (ps)   FF (ps)
 ==================  ========================  ========  ========
-``in_sample``       setup time                -126.1    -168.7
-                    hold time                 347.3     282.4
-``in_valid``        setup time                -174.8    -187.6
-                    hold time                 309.0     263.2
-``out_decision``    clock to output, late     860.1     523.6
-                    clock to output, early    633.4     402.1
-``out_valid``       clock to output, late     809.9     498.9
-                    clock to output, early    705.2     439.5
-APB inputs          setup time                682.0     277.3
-                    hold time                 160.8     129.6
-APB outputs         clock to output, late     627.1     360.6
-                    clock to output, early    409.8     247.0
+``in_sample``       setup time                -179.2    -190.7
+                    hold time                 350.0     286.3
+``in_valid``        setup time                -214.5    -203.8
+                    hold time                 339.3     276.0
+``out_decision``    clock to output, late     860.4     533.5
+                    clock to output, early    675.9     420.9
+``out_valid``       clock to output, late     846.7     517.0
+                    clock to output, early    737.6     455.4
+APB inputs          setup time                690.5     281.8
+                    hold time                 147.8     125.0
+APB outputs         clock to output, late     614.9     354.7
+                    clock to output, early    398.5     242.3
 ==================  ========================  ========  ========
 
 A 12-engine tile draws 52.5 mW at the workload, 83 mA a rail at 0.63 V, with
-a static drop of 0.265% inside it, and the lane draws 572.5 mW, 909 mA a
-rail, with a drop of 1.24% on VDD and 1.32% on VSS against the top's share
-of 2.5% (run ``signoff-6``). Each macro counts with at least 3.035 mW. These
+a static drop of 0.265% inside it, and the lane draws 572.9 mW, 909 mA a
+rail, with a drop of 1.12% on VDD and 1.32% on VSS against the top's share
+of 2.5% (run ``signoff-7``). Each macro counts with at least 3.035 mW. These
 are estimates for the same reason as above.
 
 The top's grid has the released set's layers and widths, with M9 straps of
@@ -390,7 +389,7 @@ It is ``[power]`` in ``signoff/npml12_lane.toml``, written by ``make
 npml12-bumps`` from the derivative's final DEF.
 
 The scan chains keep their order and clocks. ``make npml12-scan-shift``
-traced and shifted all nine in the routed netlists of run ``signoff-6``.
+traced and shifted all nine in the routed netlists of run ``signoff-7``.
 
 =======  =======  =========  ==============  =======  ========
 Chain    Clock    Flops      Of which in     Length   Inverts
@@ -420,14 +419,14 @@ in their first line, and the SDC views of both levels in their header
 comments for the macro budgets and derates. The macros' power is an estimate
 for the same reason.
 
-In run ``signoff-6`` (commit e6a0014, in the working checkout) the sign-off
-command gave SIGNOFF PASS at both levels of both configurations. At 8
-engines flat timing passed at SS and FF in both modes, and every other check
-of the project passed. The tightest margins are the tile's own hold slack of
-5.7 ps at FF, and the top's hold buffers at 6.32% of its cell area against
-7%. At 12 engines flat timing misses the local skew to the macros of
-``u_tile7``, which ``signoff/pending`` lists. No release run has been made at
-a commit that holds the mend of the control block.
+In run ``signoff-7`` (commit a77053f, in the working checkout) the sign-off
+command gave SIGNOFF PASS at both tops, on the tiles that passed in run
+``signoff-6``, and every check of the project passed at both
+configurations, flat timing at SS and FF in both modes included. The
+tightest margins are the 8-engine tile's own hold slack of 5.7 ps at FF, the
+12-engine tile's setup slack of 4.3 ps at SS, and the 12-engine insertion of
+619.0 ps at SS against 650 ps. No release run has been made at a commit that
+holds the mend of the control block.
 
 Releases 1.0 and 1.1, and release 1.2's first candidate b848793, lose a
 configuration write that waits behind a pending transfer when a core reset

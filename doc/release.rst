@@ -13,13 +13,15 @@ Release 1.2 is not released yet. Its first candidate, commit b848793, carries
 the fault. Its release run at 8 engines passed (``runs/release-1.2.rst``) but
 is superseded, and the run at 12 engines was not made at it. With the mend,
 both tops were laid out again, and the sign-off command gave SIGNOFF PASS at
-all four levels (run ``signoff-6``, commit e6a0014, in the working
-checkout). Every own check passed at 8 engines. At 12 engines flat timing
-misses the local skew between ``u_tile7`` and its macros (31.7 ps against 30
-ps), which ``signoff/pending`` lists, so the derivative needs another top
-layout before its release run. The release runs at both configurations, from
-a clean clone of a commit with the mend, are still to come. The README
-gives the state of each level and the runs that it rests on.
+all four levels (run ``signoff-6``, commit e6a0014). Both tops were then laid
+out once more with their clock trees built to 10 ps, which holds every
+tile's macros within the local skew budget at 12 engines, and the sign-off
+command passed at both tops again (run ``signoff-7``, commit a77053f), with
+every own check passed at both configurations. These runs were made in the
+working checkout, one level at a time. The release runs at both
+configurations, from a clean clone of a commit with the mend, are still to
+come. The README gives the state of each level and the runs that it rests
+on.
 
 ========================  ===============================================================
 Item                      Change against 1.1
@@ -36,8 +38,9 @@ Configurations            ``make ENGINES=12`` or ``make npml12-TARGET`` builds t
 Flow                      the derivative's tile outline (108.0 x 159.84 um) and strip
                           (1,010.448 x 203.04 um), its tile clock pin at 0.70 of the
                           width, and its spine on 0.16 um wires with repeaters 200 um
-                          apart; the 8-engine tile is unchanged, and the 8-engine top is
-                          placed and routed anew with the mend
+                          apart; both tops' clock trees built and evened out to a
+                          10 ps skew limit; the 8-engine tile is unchanged, and the
+                          8-engine top is placed and routed anew with the mend
 Checks                    the gating check, the floorplan check and the bump check
                           judge one configuration and are seen to fail on the other's;
                           flat timing splits the insertion by segment; the top's hold
