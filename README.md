@@ -127,7 +127,7 @@ Open, or not shown:
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: model, bench, all four levels through detailed routing, early sign-off, equivalence and own checks of both configurations, four parts at a time (2,021 s through `.ci/run` on a clean clone of 0ab7de6 with an empty HOME) |
+| `make test` | the CI test: model, bench, all four levels through detailed routing, early sign-off, equivalence and own checks of both configurations, four parts at a time (1,966 s through `.ci/run` on a clean clone of 5e9f830 with an empty HOME) |
 | `make signoff` | all four levels to GDS and views, the sign-off command at each level (tiles first, each top alone), and the own checks of both configurations; `ENGINES=8` or `ENGINES=12` takes one configuration, and `RELEASE=1` applies the release bars |
 | `make npml12-TARGET` | any target below at 12 engines, in `build/npml12` (`make ENGINES=12 TARGET` is the same) |
 | `make views` | GDS, netlists, LEF, Liberty and SPEF of both levels (see the integration notes) |
