@@ -259,13 +259,14 @@ levels takes longer than a session, so the release commit is run one
 configuration at a time with ``make signoff ENGINES=N``, and ``make signoff``
 without an engine count still rebuilds all four. The 8-engine run of the first
 candidate passed (``release-1.2``), but that commit loses a configuration
-write that a core reset ends while it waits, so the release runs of H2 at both
-configurations, at a commit that keeps that write, have not run yet. All four
-levels gave SIGNOFF PASS with the current control block in the working
-checkout (``signoff-6``), and both tops again with their clock trees built to
-10 ps (``signoff-7``). Flat
-timing of H4 on the derivative's sign-off parasitics then read 619.0 ps of
-insertion, 44.1 ps of skew and at most 18.0 ps of local skew at SS.
+write that a core reset ends while it waits. The release runs of H2 are
+therefore made again at the second candidate 31c7895, whose 8-engine run
+passed and whose 12-engine run has not been made yet. All four levels gave
+SIGNOFF PASS with the current control block in the working checkout
+(``signoff-6``), and both tops again with their clock trees built to 10 ps
+(``signoff-7``). Flat timing of H4 on the derivative's sign-off parasitics
+then read 619.0 ps of insertion, 44.1 ps of skew and at most 18.0 ps of local
+skew at SS.
 
 .. list-table::
    :header-rows: 1

@@ -425,8 +425,9 @@ command gave SIGNOFF PASS at both tops, on the tiles that passed in run
 configurations, flat timing at SS and FF in both modes included. The
 tightest margins are the 8-engine tile's own hold slack of 5.7 ps at FF, the
 12-engine tile's setup slack of 4.3 ps at SS, and the 12-engine insertion of
-619.0 ps at SS against 650 ps. No release run has been made at a commit whose
-control block keeps the write described below.
+619.0 ps at SS against 650 ps. At 8 engines the release run of commit 31c7895
+rebuilt the same layouts from a clean clone and passed. The 12-engine release
+run has not been made.
 
 Releases 1.0 and 1.1, and release 1.2's first candidate b848793, lose a
 configuration write that waits behind a pending transfer when a core reset

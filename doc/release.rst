@@ -18,9 +18,10 @@ out once more with their clock trees built to 10 ps, which holds every
 tile's macros within the local skew budget at 12 engines, and the sign-off
 command passed at both tops again (run ``signoff-7``, commit a77053f), with
 every own check passed at both configurations. These runs were made in the
-working checkout, one level at a time. The release runs at both
-configurations, from a clean clone of a commit with the mend, are still to
-come. The README gives the state of each level and the runs that it rests
+working checkout, one level at a time. The second candidate, commit 31c7895,
+passed its release run at 8 engines from a clean clone, on layouts byte-equal
+to those of ``signoff-7`` (``runs/release-1.2.rst``). Its release run at 12
+engines is still to come. The README gives the state of each level and the runs that it rests
 on.
 
 ========================  ===============================================================

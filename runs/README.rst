@@ -88,6 +88,8 @@ signoff-6-12e   tile   e6a0014             sign-off   +4.3      0    +12.3  0   
 signoff-6-12e   lane   e6a0014             sign-off   +92.1     0    +12.5  0         0      205,161, 75%          46,209
 signoff-7       lane   a77053f             sign-off   +72.2     0    +12.4  0         0      156,369, 74%          46,062
 signoff-7-12e   lane   a77053f             sign-off   +58.6     0    +13.4  0         0      205,161, 75%          46,109
+release-1.2     tile   31c7895             sign-off   +14.0     0    +5.7   0         0      8,597, 71%            59,227
+release-1.2     lane   31c7895             sign-off   +72.2     0    +12.4  0         0      156,369, 74%          46,062
 ==============  =====  ==================  =========  ========  ===  =====  ========  =====  ====================  ======
 
 The first 8-engine synthesis of the top stopped on the feeder and was run
@@ -149,8 +151,9 @@ cells of the top leave out its tiles and macros. The records:
   as in release 1.1 and three by unit checks bound in ``make bench-checks``.
 - ``memory-12e.rst``: the memory of the derivative top's sign-off by phase
   and process at 4 jobs, and the estimate of its release run.
-- ``release-1.2.rst``: the release runs of release 1.2 at commit b848793,
-  ``make signoff ENGINES=8 RELEASE=1`` so far.
+- ``release-1.2.rst``: the release runs of release 1.2, ``make signoff
+  ENGINES=8 RELEASE=1`` at the first candidate b848793 (superseded) and at
+  the second candidate 31c7895.
 - ``signoff-6.rst``: both tops laid out again with the control block's held
   configuration loaded when a core reset ends a waiting write, SIGNOFF PASS at
   all four levels, and the 12-engine top's local skew miss at ``u_tile7``.

@@ -1,19 +1,76 @@
-release-1.2: the release runs of commit b848793
-===============================================
+release-1.2: the release runs of release 1.2's candidates
+=========================================================
 
-Release 1.2 is run one configuration a session, both at commit b848793, each
+Release 1.2 is run one configuration a session, both at one commit, each
 from a clean clone beside the lock with an empty build folder, through ``make
 signoff ENGINES=N RELEASE=1``. That rebuilds the configuration from the RTL to
 GDS and views, runs ``signoff run --release`` on its tile and then on its top
 alone, and then runs its own checks. The release bars' record check holds
-each level's main figures within 2% of ``runs/signoff.csv``, which was
-written by the ``--record`` runs of ``signoff-4`` (8 engines) and
-``signoff-12e`` (12 engines). The sign-off command refuses ``--record`` with
-the release bars, so the release runs leave the file as it is. Memory is the
-resident memory of every process under the run, summed every 10 s.
+each level's main figures within 2% of ``runs/signoff.csv``. The sign-off
+command refuses ``--record`` with the release bars, so the release runs leave
+the file as it is. Memory is the resident memory of every process under the
+run, summed every 10 s.
+
+Candidate 31c7895
+-----------------
+
+The second candidate holds the control block that keeps a waiting write's
+data across a core reset, and the top's clock trees built to 10 ps. Its
+record figures were written by the ``--record`` runs of ``signoff-7`` (tops)
+and ``signoff-6`` (tiles).
 
 8 engines
----------
+~~~~~~~~~
+
+``make signoff ENGINES=8 RELEASE=1`` ran from 13:32:32 to 14:56:43 (1 h 24
+min) and passed at both levels, with the power goal met, every figure within
+the record check's tolerance and every own check passed::
+
+   13:56:54 SIGNOFF PASS npml_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   14:33:05 SIGNOFF PASS npml_lane: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   14:56:43 signed off at 2 levels (npml_tile npml_lane), own checks passed
+
+=========================  ====================  ===========  ====  ============
+Stage                      Start and end         Time         Jobs  Peak memory
+=========================  ====================  ===========  ====  ============
+Layouts and views          13:32:32 to 13:39:31  6 min 59 s   4     2.5 GB
+``npml_tile``              13:39:31 to 13:56:54  17 min 23 s  8     19.5 GB
+``npml_lane``              13:56:54 to 14:33:05  36 min 11 s  8     36.3 GB
+Own checks                 14:33:05 to 14:56:43  23 min 38 s  4     3.5 GB
+=========================  ====================  ===========  ====  ============
+
+The synthesized netlists, the final netlists, the DEFs, the flow's SPEF, the
+LEFs and the SS, FF and TT Liberty views of both levels are byte-equal to
+those that ``signoff-7`` signed off, so every figure equals that run's (the
+top) and ``signoff-6``'s (the tile): setup +14.0 and +72.2 ps at SS, hold
++5.7 and +12.4 ps at FF, 37.18 and 412.04 mW at the workload, static drop
+0.297% and 1.043% at worst, coverage 100% and 98.9% of lines, mutants 29 of
+30 and 26 of 30. Flat timing passed at SS and FF in both modes, the scan
+shift passed through 9 chains in 21,416 shifts, and the top's timing model
+agreed with flat timing within 0.9 ps at every port. The run's notes leave
+the same parts unchecked as the first candidate's (below): the DRC deck on
+36 of 140 and 317 of 1,584 windows, 243 and 80 compare points of the rtl
+check on random cycles, no device extraction in LVS, and the SRAM's
+typical-only Liberty under power, drop and the paths at the macros.
+
+12 engines
+~~~~~~~~~~
+
+Not run yet. It is the next run of the release, at the same commit 31c7895.
+
+Candidate b848793
+-----------------
+
+The first candidate loses a configuration write that a core reset ends while
+it waits, and is superseded. Its record figures were written by the
+``--record`` runs of ``signoff-4`` (8 engines) and ``signoff-12e`` (12
+engines).
+
+8 engines
+~~~~~~~~~
 
 ``make signoff ENGINES=8 RELEASE=1`` ran from 13:50:55 to 16:13:11 (2 h 22 min) and passed at
 both levels, with the power goal met, every figure within the record check's
@@ -117,7 +174,6 @@ and the running-engine assertion. The tile's survivor 10 is the engine reset
 again.
 
 12 engines
-----------
+~~~~~~~~~~
 
-Not run yet. It is the next session's first run, at the same commit
-b848793.
+Not run at this candidate.

@@ -23,18 +23,20 @@ were laid out at commit a77053f, and the sign-off command gave SIGNOFF PASS at
 Every own check passed at both configurations, flat timing included (the
 8-engine lane's power goal of 415 mW is met at 412.0 mW, the derivative's
 latency goal of 196 cycles at 152). The levels ran one at a time in the
-working checkout, not as one `make signoff` from a clean clone.
+working checkout. At 8 engines, `make signoff ENGINES=8 RELEASE=1` from a
+clean clone of 31c7895 then rebuilt the same layouts byte for byte and passed
+at both levels with every own check (run `release-1.2`,
+[runs/release-1.2.rst](runs/release-1.2.rst)).
 
 The control block keeps the data of a configuration write that waits behind
 a pending transfer when a core reset ends it, and sends it once the core
 reset ends, as the interface document's access rules require. Releases 1.0
 and 1.1 and release 1.2's first candidate b848793 lose that write. Release
 1.1, the 8-engine lane at commit b7cd371, was signed off in runs `signoff-5`
-and `release-1.1`. The 8-engine release run of b848793 (run `release-1.2`,
-[runs/release-1.2.rst](runs/release-1.2.rst)) is superseded. Release 1.2,
-which adds the 12-engine derivative, is **not released yet**: its release
-runs at both configurations, from a clean clone of a commit with the current
-control block, have not been made. Releases are described in
+and `release-1.1`. The 8-engine release run of b848793 is superseded. Release 1.2, which adds
+the 12-engine derivative, is **not released yet**: its second candidate
+31c7895 passed its release run at 8 engines, and the run at 12 engines at the
+same commit has not been made. Releases are described in
 [doc/release.rst](doc/release.rst).
 
 ## Targets and results
@@ -87,13 +89,14 @@ class, the review's cases H1 to H5 in
 configuration with the release bars, the derivative top's sign-off memory
 measured by phase, its mutant survivors answered, and SIGNOFF PASS at all
 four levels with every own check passed at both configurations (runs
-`signoff-6` and `signoff-7`). `signoff/pending` lists nothing.
+`signoff-6` and `signoff-7`), and the 8-engine release run of 31c7895 from a
+clean clone (`release-1.2`). `signoff/pending` lists nothing.
 
 Open, or not shown:
-- No release run has been made at a commit with the current control block,
-  at either configuration. The tops of `signoff-7` and the tiles of
-  `signoff-6` were built in the working checkout from committed files, and
-  signed off one level at a time.
+- The 12-engine release run (`make signoff ENGINES=12 RELEASE=1` from a
+  clean clone of 31c7895) has not been made, so the derivative's levels rest
+  on `signoff-6` (tile) and `signoff-7` (top), built in the working checkout
+  from committed files and signed off one level at a time.
 - The sign-off command refuses `--record` together with the release bars, so
   release runs are held to `runs/signoff.csv` by the record check and do not
   write it.
